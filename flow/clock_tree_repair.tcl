@@ -9,7 +9,12 @@ set block [ord::get_db_block]
 # ============================================================================
 # Each SRAM joins the leaf of its former clock net's tree whose driver is
 # nearest to its clock pin. A leaf behind an odd count of inverters is passed
-# over.
+# over. The SRAM is driven by a buffer of its own beside the leaf's driver,
+# because its pin can lie 60 um from the nearest leaf, and that wire on the
+# leaf itself slowed the edges at the leaf's registers. Where the leaf's
+# driver is a buffer, the SRAM's buffer takes the same input, so that the
+# SRAM is clocked with the leaf's registers and not one buffer later, which
+# would cost hold cells on every SRAM input.
 set buffer_kind {}
 foreach cell [get_lib_cells */*] {
   if {[get_property $cell is_buffer]} {
@@ -75,9 +80,29 @@ proc driver_location {net} {
   return {}
 }
 
+proc driver_input {net buffer_kind} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $buffer_kind $master] || [dict get $buffer_kind $master] ne "buffer"} {
+      return $net
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
 set joins [open $::env(REPORTS_DIR)/cts_sram_clocks.rpt w]
 puts $joins [format "%-45s %-40s %8s" sram "leaf net" "um"]
 set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
 foreach entry $::sram_clocks {
   lassign $entry inst_name pin_name net_name
   set term [[$block findInst $inst_name] findITerm $pin_name]
@@ -103,7 +128,17 @@ foreach entry $::sram_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 943 "clock_tree_repair: no register leaf under $net_name for $inst_name"
   }
-  $term connect $best
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] \
+                "sram_clock_buffer_[llength $sram_buffers]"]
+  set branch [odb::dbNet_create $block "sram_clock_[llength $sram_buffers]"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [driver_input $best $buffer_kind]
+  [$buffer findITerm Y] connect $branch
+  $term connect $branch
+  $buffer setLocation {*}[driver_location $best]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend sram_buffers $buffer
   puts $joins [format "%-45s %-40s %8.1f" $inst_name [$best getName] [expr {$distance / double($dbu)}]]
 }
 close $joins
@@ -124,14 +159,25 @@ repair_timing_helper -setup
 # Hold repair
 # ============================================================================
 # The hold buffers are free only for this repair, and the buffer limit is
-# raised to the hold cell budget.
+# raised to the hold cell budget. Plain buffers are barred meanwhile,
+# because the repair otherwise pads with BUFx2 and leaves the delay cells
+# unused.
 set hold_cells [get_lib_cells [lmap name $::env(HOLD_BUFFER_CELLS) {string cat */ $name}]]
 set cells_before [llength [$block getInsts]]
 set buffer_percent [expr {int(ceil(100.0 * $::env(HOLD_BUFFER_BUDGET) / $cells_before))}]
 
+set plain_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+  if {![get_property $cell dont_use]} {
+    lappend plain_buffers $cell
+  }
+}
+
+set_dont_use $plain_buffers
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent -verbose
 set_dont_use $hold_cells
+unset_dont_use $plain_buffers
 
 set hold_added [expr {[llength [$block getInsts]] - $cells_before}]
 

@@ -79,6 +79,7 @@ export PDN_TCL               = $(FLOW_SETTINGS_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_LENGTH     = 640
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Routing layers
@@ -105,6 +106,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_WIRE_LAYER       = M5
 export CLOCK_SKEW_LIMIT       = 60
 export CTS_ARGS               = -max_skew $(CLOCK_SKEW_LIMIT) -sink_clustering_enable -repair_clock_nets
+export SRAM_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
 
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10

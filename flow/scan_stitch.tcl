@@ -196,6 +196,26 @@ proc drop_dangling {net} {
   }
 }
 
+# The port buffer that the flow put on each output went with the tie cell,
+# so each chain gets its own, placed at its port and kept through repair.
+proc port_buffer {net port} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  regexp {\[(\d+)\]$} [$port getName] -> bit
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
+  set output [odb::dbNet_create $block "scan_out_buffered_$bit"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set core [$block getCoreArea]
+  set box  [$port getBBox]
+  set x    [expr {max([$core xMin], min([$box xCenter], [$core xMax] - [$master getWidth]))}]
+  set y    [expr {[$core yMax] - [$master getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %6s  %s" port clock flops "first and last flop"]
 set index 0
@@ -219,7 +239,7 @@ foreach chain $ordered {
 
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect [port_buffer $net $scan_out]
   drop_dangling $old
 
   puts $report [format "%-6s %-10s %6d  %s %s" [$scan_in getName] $clock [llength $order] \
