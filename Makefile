@@ -91,7 +91,7 @@ early: $(PLACED_DEF)
 # Sign-off
 # ============================================================================
 bench-signoff:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # Layout to GDS, the whole sign-off run and the project's own checks
 signoff: final
