@@ -50,279 +50,279 @@ to_ns    = "busy_end_ns"
 # Feed points written by flow/bump_sources.py from build/layout/results/asap7/edec/base/6_final.def
 # VDD: 30 bumps, 150 points
 sources.VDD = [
-  ["M9", 20.660, 7.560],
-  ["M9", 20.660, 11.560],
-  ["M9", 20.660, 15.560],
-  ["M9", 20.660, 19.560],
-  ["M9", 20.660, 23.560],
-  ["M9", 20.660, 57.560],
-  ["M9", 20.660, 61.560],
-  ["M9", 20.660, 65.560],
-  ["M9", 20.660, 69.560],
-  ["M9", 20.660, 73.560],
-  ["M9", 20.660, 107.560],
-  ["M9", 20.660, 111.560],
-  ["M9", 20.660, 115.560],
-  ["M9", 20.660, 119.560],
-  ["M9", 20.660, 123.560],
-  ["M9", 20.660, 157.560],
-  ["M9", 20.660, 161.560],
-  ["M9", 20.660, 165.560],
-  ["M9", 20.660, 169.560],
-  ["M9", 20.660, 173.560],
-  ["M9", 20.660, 207.560],
-  ["M9", 20.660, 211.560],
-  ["M9", 20.660, 215.560],
-  ["M9", 20.660, 219.560],
-  ["M9", 20.660, 223.560],
-  ["M9", 70.660, 7.560],
-  ["M9", 70.660, 11.560],
-  ["M9", 70.660, 15.560],
-  ["M9", 70.660, 19.560],
-  ["M9", 70.660, 23.560],
-  ["M9", 70.660, 57.560],
-  ["M9", 70.660, 61.560],
-  ["M9", 70.660, 65.560],
-  ["M9", 70.660, 69.560],
-  ["M9", 70.660, 73.560],
-  ["M9", 70.660, 107.560],
-  ["M9", 70.660, 111.560],
-  ["M9", 70.660, 115.560],
-  ["M9", 70.660, 119.560],
-  ["M9", 70.660, 123.560],
-  ["M9", 70.660, 157.560],
-  ["M9", 70.660, 161.560],
-  ["M9", 70.660, 165.560],
-  ["M9", 70.660, 169.560],
-  ["M9", 70.660, 173.560],
-  ["M9", 70.660, 207.560],
-  ["M9", 70.660, 211.560],
-  ["M9", 70.660, 215.560],
-  ["M9", 70.660, 219.560],
-  ["M9", 70.660, 223.560],
-  ["M9", 120.660, 7.560],
-  ["M9", 120.660, 11.560],
-  ["M9", 120.660, 15.560],
-  ["M9", 120.660, 19.560],
-  ["M9", 120.660, 23.560],
-  ["M9", 120.660, 57.560],
-  ["M9", 120.660, 61.560],
-  ["M9", 120.660, 65.560],
-  ["M9", 120.660, 69.560],
-  ["M9", 120.660, 73.560],
-  ["M9", 120.660, 107.560],
-  ["M9", 120.660, 111.560],
-  ["M9", 120.660, 115.560],
-  ["M9", 120.660, 119.560],
-  ["M9", 120.660, 123.560],
-  ["M9", 120.660, 157.560],
-  ["M9", 120.660, 161.560],
-  ["M9", 120.660, 165.560],
-  ["M9", 120.660, 169.560],
-  ["M9", 120.660, 173.560],
-  ["M9", 120.660, 207.560],
-  ["M9", 120.660, 211.560],
-  ["M9", 120.660, 215.560],
-  ["M9", 120.660, 219.560],
-  ["M9", 120.660, 223.560],
-  ["M9", 170.660, 7.560],
-  ["M9", 170.660, 11.560],
-  ["M9", 170.660, 15.560],
-  ["M9", 170.660, 19.560],
-  ["M9", 170.660, 23.560],
-  ["M9", 170.660, 57.560],
-  ["M9", 170.660, 61.560],
-  ["M9", 170.660, 65.560],
-  ["M9", 170.660, 69.560],
-  ["M9", 170.660, 73.560],
-  ["M9", 170.660, 107.560],
-  ["M9", 170.660, 111.560],
-  ["M9", 170.660, 115.560],
-  ["M9", 170.660, 119.560],
-  ["M9", 170.660, 123.560],
-  ["M9", 170.660, 157.560],
-  ["M9", 170.660, 161.560],
-  ["M9", 170.660, 165.560],
-  ["M9", 170.660, 169.560],
-  ["M9", 170.660, 173.560],
-  ["M9", 170.660, 207.560],
-  ["M9", 170.660, 211.560],
-  ["M9", 170.660, 215.560],
-  ["M9", 170.660, 219.560],
-  ["M9", 170.660, 223.560],
-  ["M9", 220.660, 7.560],
-  ["M9", 220.660, 11.560],
-  ["M9", 220.660, 15.560],
-  ["M9", 220.660, 19.560],
-  ["M9", 220.660, 23.560],
-  ["M9", 220.660, 57.560],
-  ["M9", 220.660, 61.560],
-  ["M9", 220.660, 65.560],
-  ["M9", 220.660, 69.560],
-  ["M9", 220.660, 73.560],
-  ["M9", 220.660, 107.560],
-  ["M9", 220.660, 111.560],
-  ["M9", 220.660, 115.560],
-  ["M9", 220.660, 119.560],
-  ["M9", 220.660, 123.560],
-  ["M9", 220.660, 157.560],
-  ["M9", 220.660, 161.560],
-  ["M9", 220.660, 165.560],
-  ["M9", 220.660, 169.560],
-  ["M9", 220.660, 173.560],
-  ["M9", 220.660, 207.560],
-  ["M9", 220.660, 211.560],
-  ["M9", 220.660, 215.560],
-  ["M9", 220.660, 219.560],
-  ["M9", 220.660, 223.560],
-  ["M9", 270.660, 7.560],
-  ["M9", 270.660, 11.560],
-  ["M9", 270.660, 15.560],
-  ["M9", 270.660, 19.560],
-  ["M9", 270.660, 23.560],
-  ["M9", 270.660, 57.560],
-  ["M9", 270.660, 61.560],
-  ["M9", 270.660, 65.560],
-  ["M9", 270.660, 69.560],
-  ["M9", 270.660, 73.560],
-  ["M9", 270.660, 107.560],
-  ["M9", 270.660, 111.560],
-  ["M9", 270.660, 115.560],
-  ["M9", 270.660, 119.560],
-  ["M9", 270.660, 123.560],
-  ["M9", 270.660, 157.560],
-  ["M9", 270.660, 161.560],
-  ["M9", 270.660, 165.560],
-  ["M9", 270.660, 169.560],
-  ["M9", 270.660, 173.560],
-  ["M9", 270.660, 207.560],
-  ["M9", 270.660, 211.560],
-  ["M9", 270.660, 215.560],
-  ["M9", 270.660, 219.560],
-  ["M9", 270.660, 223.560],
+  ["M9", 20.660, 8.640],
+  ["M9", 20.660, 12.640],
+  ["M9", 20.660, 16.640],
+  ["M9", 20.660, 20.640],
+  ["M9", 20.660, 24.640],
+  ["M9", 20.660, 58.640],
+  ["M9", 20.660, 62.640],
+  ["M9", 20.660, 66.640],
+  ["M9", 20.660, 70.640],
+  ["M9", 20.660, 74.640],
+  ["M9", 20.660, 108.640],
+  ["M9", 20.660, 112.640],
+  ["M9", 20.660, 116.640],
+  ["M9", 20.660, 120.640],
+  ["M9", 20.660, 124.640],
+  ["M9", 20.660, 158.640],
+  ["M9", 20.660, 162.640],
+  ["M9", 20.660, 166.640],
+  ["M9", 20.660, 170.640],
+  ["M9", 20.660, 174.640],
+  ["M9", 20.660, 208.640],
+  ["M9", 20.660, 212.640],
+  ["M9", 20.660, 216.640],
+  ["M9", 20.660, 220.640],
+  ["M9", 20.660, 224.640],
+  ["M9", 70.660, 8.640],
+  ["M9", 70.660, 12.640],
+  ["M9", 70.660, 16.640],
+  ["M9", 70.660, 20.640],
+  ["M9", 70.660, 24.640],
+  ["M9", 70.660, 58.640],
+  ["M9", 70.660, 62.640],
+  ["M9", 70.660, 66.640],
+  ["M9", 70.660, 70.640],
+  ["M9", 70.660, 74.640],
+  ["M9", 70.660, 108.640],
+  ["M9", 70.660, 112.640],
+  ["M9", 70.660, 116.640],
+  ["M9", 70.660, 120.640],
+  ["M9", 70.660, 124.640],
+  ["M9", 70.660, 158.640],
+  ["M9", 70.660, 162.640],
+  ["M9", 70.660, 166.640],
+  ["M9", 70.660, 170.640],
+  ["M9", 70.660, 174.640],
+  ["M9", 70.660, 208.640],
+  ["M9", 70.660, 212.640],
+  ["M9", 70.660, 216.640],
+  ["M9", 70.660, 220.640],
+  ["M9", 70.660, 224.640],
+  ["M9", 120.660, 8.640],
+  ["M9", 120.660, 12.640],
+  ["M9", 120.660, 16.640],
+  ["M9", 120.660, 20.640],
+  ["M9", 120.660, 24.640],
+  ["M9", 120.660, 58.640],
+  ["M9", 120.660, 62.640],
+  ["M9", 120.660, 66.640],
+  ["M9", 120.660, 70.640],
+  ["M9", 120.660, 74.640],
+  ["M9", 120.660, 108.640],
+  ["M9", 120.660, 112.640],
+  ["M9", 120.660, 116.640],
+  ["M9", 120.660, 120.640],
+  ["M9", 120.660, 124.640],
+  ["M9", 120.660, 158.640],
+  ["M9", 120.660, 162.640],
+  ["M9", 120.660, 166.640],
+  ["M9", 120.660, 170.640],
+  ["M9", 120.660, 174.640],
+  ["M9", 120.660, 208.640],
+  ["M9", 120.660, 212.640],
+  ["M9", 120.660, 216.640],
+  ["M9", 120.660, 220.640],
+  ["M9", 120.660, 224.640],
+  ["M9", 170.660, 8.640],
+  ["M9", 170.660, 12.640],
+  ["M9", 170.660, 16.640],
+  ["M9", 170.660, 20.640],
+  ["M9", 170.660, 24.640],
+  ["M9", 170.660, 58.640],
+  ["M9", 170.660, 62.640],
+  ["M9", 170.660, 66.640],
+  ["M9", 170.660, 70.640],
+  ["M9", 170.660, 74.640],
+  ["M9", 170.660, 108.640],
+  ["M9", 170.660, 112.640],
+  ["M9", 170.660, 116.640],
+  ["M9", 170.660, 120.640],
+  ["M9", 170.660, 124.640],
+  ["M9", 170.660, 158.640],
+  ["M9", 170.660, 162.640],
+  ["M9", 170.660, 166.640],
+  ["M9", 170.660, 170.640],
+  ["M9", 170.660, 174.640],
+  ["M9", 170.660, 208.640],
+  ["M9", 170.660, 212.640],
+  ["M9", 170.660, 216.640],
+  ["M9", 170.660, 220.640],
+  ["M9", 170.660, 224.640],
+  ["M9", 220.660, 8.640],
+  ["M9", 220.660, 12.640],
+  ["M9", 220.660, 16.640],
+  ["M9", 220.660, 20.640],
+  ["M9", 220.660, 24.640],
+  ["M9", 220.660, 58.640],
+  ["M9", 220.660, 62.640],
+  ["M9", 220.660, 66.640],
+  ["M9", 220.660, 70.640],
+  ["M9", 220.660, 74.640],
+  ["M9", 220.660, 108.640],
+  ["M9", 220.660, 112.640],
+  ["M9", 220.660, 116.640],
+  ["M9", 220.660, 120.640],
+  ["M9", 220.660, 124.640],
+  ["M9", 220.660, 158.640],
+  ["M9", 220.660, 162.640],
+  ["M9", 220.660, 166.640],
+  ["M9", 220.660, 170.640],
+  ["M9", 220.660, 174.640],
+  ["M9", 220.660, 208.640],
+  ["M9", 220.660, 212.640],
+  ["M9", 220.660, 216.640],
+  ["M9", 220.660, 220.640],
+  ["M9", 220.660, 224.640],
+  ["M9", 270.660, 8.640],
+  ["M9", 270.660, 12.640],
+  ["M9", 270.660, 16.640],
+  ["M9", 270.660, 20.640],
+  ["M9", 270.660, 24.640],
+  ["M9", 270.660, 58.640],
+  ["M9", 270.660, 62.640],
+  ["M9", 270.660, 66.640],
+  ["M9", 270.660, 70.640],
+  ["M9", 270.660, 74.640],
+  ["M9", 270.660, 108.640],
+  ["M9", 270.660, 112.640],
+  ["M9", 270.660, 116.640],
+  ["M9", 270.660, 120.640],
+  ["M9", 270.660, 124.640],
+  ["M9", 270.660, 158.640],
+  ["M9", 270.660, 162.640],
+  ["M9", 270.660, 166.640],
+  ["M9", 270.660, 170.640],
+  ["M9", 270.660, 174.640],
+  ["M9", 270.660, 208.640],
+  ["M9", 270.660, 212.640],
+  ["M9", 270.660, 216.640],
+  ["M9", 270.660, 220.640],
+  ["M9", 270.660, 224.640],
 ]
 # VSS: 24 bumps, 120 points
 sources.VSS = [
-  ["M9", 8.160, 32.560],
-  ["M9", 8.160, 36.560],
-  ["M9", 8.160, 40.560],
-  ["M9", 8.160, 44.560],
-  ["M9", 8.160, 48.560],
-  ["M9", 8.160, 82.560],
-  ["M9", 8.160, 86.560],
-  ["M9", 8.160, 90.560],
-  ["M9", 8.160, 94.560],
-  ["M9", 8.160, 98.560],
-  ["M9", 8.160, 132.560],
-  ["M9", 8.160, 136.560],
-  ["M9", 8.160, 140.560],
-  ["M9", 8.160, 144.560],
-  ["M9", 8.160, 148.560],
-  ["M9", 8.160, 182.560],
-  ["M9", 8.160, 186.560],
-  ["M9", 8.160, 190.560],
-  ["M9", 8.160, 194.560],
-  ["M9", 8.160, 198.560],
-  ["M9", 58.160, 32.560],
-  ["M9", 58.160, 36.560],
-  ["M9", 58.160, 40.560],
-  ["M9", 58.160, 44.560],
-  ["M9", 58.160, 48.560],
-  ["M9", 58.160, 82.560],
-  ["M9", 58.160, 86.560],
-  ["M9", 58.160, 90.560],
-  ["M9", 58.160, 94.560],
-  ["M9", 58.160, 98.560],
-  ["M9", 58.160, 132.560],
-  ["M9", 58.160, 136.560],
-  ["M9", 58.160, 140.560],
-  ["M9", 58.160, 144.560],
-  ["M9", 58.160, 148.560],
-  ["M9", 58.160, 182.560],
-  ["M9", 58.160, 186.560],
-  ["M9", 58.160, 190.560],
-  ["M9", 58.160, 194.560],
-  ["M9", 58.160, 198.560],
-  ["M9", 108.160, 32.560],
-  ["M9", 108.160, 36.560],
-  ["M9", 108.160, 40.560],
-  ["M9", 108.160, 44.560],
-  ["M9", 108.160, 48.560],
-  ["M9", 108.160, 82.560],
-  ["M9", 108.160, 86.560],
-  ["M9", 108.160, 90.560],
-  ["M9", 108.160, 94.560],
-  ["M9", 108.160, 98.560],
-  ["M9", 108.160, 132.560],
-  ["M9", 108.160, 136.560],
-  ["M9", 108.160, 140.560],
-  ["M9", 108.160, 144.560],
-  ["M9", 108.160, 148.560],
-  ["M9", 108.160, 182.560],
-  ["M9", 108.160, 186.560],
-  ["M9", 108.160, 190.560],
-  ["M9", 108.160, 194.560],
-  ["M9", 108.160, 198.560],
-  ["M9", 158.160, 32.560],
-  ["M9", 158.160, 36.560],
-  ["M9", 158.160, 40.560],
-  ["M9", 158.160, 44.560],
-  ["M9", 158.160, 48.560],
-  ["M9", 158.160, 82.560],
-  ["M9", 158.160, 86.560],
-  ["M9", 158.160, 90.560],
-  ["M9", 158.160, 94.560],
-  ["M9", 158.160, 98.560],
-  ["M9", 158.160, 132.560],
-  ["M9", 158.160, 136.560],
-  ["M9", 158.160, 140.560],
-  ["M9", 158.160, 144.560],
-  ["M9", 158.160, 148.560],
-  ["M9", 158.160, 182.560],
-  ["M9", 158.160, 186.560],
-  ["M9", 158.160, 190.560],
-  ["M9", 158.160, 194.560],
-  ["M9", 158.160, 198.560],
-  ["M9", 208.160, 32.560],
-  ["M9", 208.160, 36.560],
-  ["M9", 208.160, 40.560],
-  ["M9", 208.160, 44.560],
-  ["M9", 208.160, 48.560],
-  ["M9", 208.160, 82.560],
-  ["M9", 208.160, 86.560],
-  ["M9", 208.160, 90.560],
-  ["M9", 208.160, 94.560],
-  ["M9", 208.160, 98.560],
-  ["M9", 208.160, 132.560],
-  ["M9", 208.160, 136.560],
-  ["M9", 208.160, 140.560],
-  ["M9", 208.160, 144.560],
-  ["M9", 208.160, 148.560],
-  ["M9", 208.160, 182.560],
-  ["M9", 208.160, 186.560],
-  ["M9", 208.160, 190.560],
-  ["M9", 208.160, 194.560],
-  ["M9", 208.160, 198.560],
-  ["M9", 258.160, 32.560],
-  ["M9", 258.160, 36.560],
-  ["M9", 258.160, 40.560],
-  ["M9", 258.160, 44.560],
-  ["M9", 258.160, 48.560],
-  ["M9", 258.160, 82.560],
-  ["M9", 258.160, 86.560],
-  ["M9", 258.160, 90.560],
-  ["M9", 258.160, 94.560],
-  ["M9", 258.160, 98.560],
-  ["M9", 258.160, 132.560],
-  ["M9", 258.160, 136.560],
-  ["M9", 258.160, 140.560],
-  ["M9", 258.160, 144.560],
-  ["M9", 258.160, 148.560],
-  ["M9", 258.160, 182.560],
-  ["M9", 258.160, 186.560],
-  ["M9", 258.160, 190.560],
-  ["M9", 258.160, 194.560],
-  ["M9", 258.160, 198.560],
+  ["M9", 8.160, 33.640],
+  ["M9", 8.160, 37.640],
+  ["M9", 8.160, 41.640],
+  ["M9", 8.160, 45.640],
+  ["M9", 8.160, 49.640],
+  ["M9", 8.160, 83.640],
+  ["M9", 8.160, 87.640],
+  ["M9", 8.160, 91.640],
+  ["M9", 8.160, 95.640],
+  ["M9", 8.160, 99.640],
+  ["M9", 8.160, 133.640],
+  ["M9", 8.160, 137.640],
+  ["M9", 8.160, 141.640],
+  ["M9", 8.160, 145.640],
+  ["M9", 8.160, 149.640],
+  ["M9", 8.160, 183.640],
+  ["M9", 8.160, 187.640],
+  ["M9", 8.160, 191.640],
+  ["M9", 8.160, 195.640],
+  ["M9", 8.160, 199.640],
+  ["M9", 58.160, 33.640],
+  ["M9", 58.160, 37.640],
+  ["M9", 58.160, 41.640],
+  ["M9", 58.160, 45.640],
+  ["M9", 58.160, 49.640],
+  ["M9", 58.160, 83.640],
+  ["M9", 58.160, 87.640],
+  ["M9", 58.160, 91.640],
+  ["M9", 58.160, 95.640],
+  ["M9", 58.160, 99.640],
+  ["M9", 58.160, 133.640],
+  ["M9", 58.160, 137.640],
+  ["M9", 58.160, 141.640],
+  ["M9", 58.160, 145.640],
+  ["M9", 58.160, 149.640],
+  ["M9", 58.160, 183.640],
+  ["M9", 58.160, 187.640],
+  ["M9", 58.160, 191.640],
+  ["M9", 58.160, 195.640],
+  ["M9", 58.160, 199.640],
+  ["M9", 108.160, 33.640],
+  ["M9", 108.160, 37.640],
+  ["M9", 108.160, 41.640],
+  ["M9", 108.160, 45.640],
+  ["M9", 108.160, 49.640],
+  ["M9", 108.160, 83.640],
+  ["M9", 108.160, 87.640],
+  ["M9", 108.160, 91.640],
+  ["M9", 108.160, 95.640],
+  ["M9", 108.160, 99.640],
+  ["M9", 108.160, 133.640],
+  ["M9", 108.160, 137.640],
+  ["M9", 108.160, 141.640],
+  ["M9", 108.160, 145.640],
+  ["M9", 108.160, 149.640],
+  ["M9", 108.160, 183.640],
+  ["M9", 108.160, 187.640],
+  ["M9", 108.160, 191.640],
+  ["M9", 108.160, 195.640],
+  ["M9", 108.160, 199.640],
+  ["M9", 158.160, 33.640],
+  ["M9", 158.160, 37.640],
+  ["M9", 158.160, 41.640],
+  ["M9", 158.160, 45.640],
+  ["M9", 158.160, 49.640],
+  ["M9", 158.160, 83.640],
+  ["M9", 158.160, 87.640],
+  ["M9", 158.160, 91.640],
+  ["M9", 158.160, 95.640],
+  ["M9", 158.160, 99.640],
+  ["M9", 158.160, 133.640],
+  ["M9", 158.160, 137.640],
+  ["M9", 158.160, 141.640],
+  ["M9", 158.160, 145.640],
+  ["M9", 158.160, 149.640],
+  ["M9", 158.160, 183.640],
+  ["M9", 158.160, 187.640],
+  ["M9", 158.160, 191.640],
+  ["M9", 158.160, 195.640],
+  ["M9", 158.160, 199.640],
+  ["M9", 208.160, 33.640],
+  ["M9", 208.160, 37.640],
+  ["M9", 208.160, 41.640],
+  ["M9", 208.160, 45.640],
+  ["M9", 208.160, 49.640],
+  ["M9", 208.160, 83.640],
+  ["M9", 208.160, 87.640],
+  ["M9", 208.160, 91.640],
+  ["M9", 208.160, 95.640],
+  ["M9", 208.160, 99.640],
+  ["M9", 208.160, 133.640],
+  ["M9", 208.160, 137.640],
+  ["M9", 208.160, 141.640],
+  ["M9", 208.160, 145.640],
+  ["M9", 208.160, 149.640],
+  ["M9", 208.160, 183.640],
+  ["M9", 208.160, 187.640],
+  ["M9", 208.160, 191.640],
+  ["M9", 208.160, 195.640],
+  ["M9", 208.160, 199.640],
+  ["M9", 258.160, 33.640],
+  ["M9", 258.160, 37.640],
+  ["M9", 258.160, 41.640],
+  ["M9", 258.160, 45.640],
+  ["M9", 258.160, 49.640],
+  ["M9", 258.160, 83.640],
+  ["M9", 258.160, 87.640],
+  ["M9", 258.160, 91.640],
+  ["M9", 258.160, 95.640],
+  ["M9", 258.160, 99.640],
+  ["M9", 258.160, 133.640],
+  ["M9", 258.160, 137.640],
+  ["M9", 258.160, 141.640],
+  ["M9", 258.160, 145.640],
+  ["M9", 258.160, 149.640],
+  ["M9", 258.160, 183.640],
+  ["M9", 258.160, 187.640],
+  ["M9", 258.160, 191.640],
+  ["M9", 258.160, 195.640],
+  ["M9", 258.160, 199.640],
 ]
 
 # ------------------------------------------------------------------
