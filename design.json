@@ -68,7 +68,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=overlap"
+      "+test=overlap",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

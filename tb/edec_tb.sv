@@ -554,6 +554,10 @@ module edec_tb;
   // Page with the highest match length code, sent apart
   int longest_match_page;
 
+  // Pages with one empty output stream
+  int literals_only_page;
+  int sequences_only_page;
+
   // Parts of a page under construction
   bit           build_bits     [$];
   logic [7:0]   build_payload  [$];
@@ -861,7 +865,9 @@ module edec_tb;
     build_rle_page(20, 5, 0, none, none, none, 1);
     build_rle_page(32, 6, 0, none, none, none, 2);
     build_rle_page(33, 7, 1, ll_low, ml_low, of_low, 3);
+    literals_only_page = page_count;
     build_rle_page(33, 0, 0, none, none, none, 4);
+    sequences_only_page = page_count;
     build_rle_page(0, 4, 1, ll_high, ml_high, of_high, 5);
     build_rle_page(300, 40, 3, ll_low, ml_low, of_low, 6);
     build_rle_page(300, 40, 3, ll_high, ml_high, of_high, 7);
@@ -889,6 +895,7 @@ module edec_tb;
   longint  packet_lit_end     [PACKET_LIMIT];
   longint  packet_seq_end     [PACKET_LIMIT];
   int      packet_received    [PACKET_LIMIT];
+  int      packet_beats_out   [PACKET_LIMIT][2];
   int      packet_consumed    [PACKET_LIMIT];
   int      packet_count;
 
@@ -923,6 +930,8 @@ module edec_tb;
     packet_lit_end[packet]     = 0;
     packet_seq_end[packet]     = 0;
     packet_received[packet]    = 0;
+    packet_beats_out[packet][LITERAL] = 0;
+    packet_beats_out[packet][RECORD]  = 0;
     packet_consumed[packet]    = 0;
     return packet;
   endfunction
@@ -949,10 +958,63 @@ module edec_tb;
   int          feed_beat;
   bit          feed_valid;
   bit          feed_hold;
+  bit          feed_padded;
   int          feed_gap_percent;
   int unsigned feed_random;
   longint      last_progress_cycle;
   bit          progress_exempt;
+
+  // Padding after the sequence bitstream
+  longint      padding_bytes;
+  int          padding_packets;
+  int          input_packets;
+
+  // First payload byte after the sequence bitstream, or -1 where the
+  // descriptor's framing is broken and the page is dropped anyway
+  function automatic int padding_start(int page);
+    logic [255:0] descriptor;
+    int           table_beats;
+    int           payload_beats;
+    int           section;
+
+    descriptor    = packet_beat(page, 0);
+    table_beats   = int'(descriptor[152:144]);
+    payload_beats = int'(descriptor[167:160]);
+    section       = int'(descriptor[76:64]) + int'(descriptor[92:80]) + int'(descriptor[108:96])
+                    + int'(descriptor[124:112]) + int'(descriptor[140:128]);
+    if (page_beats(page) != 1 + table_beats + payload_beats || table_beats > 256
+        || payload_beats > 128 || section > 32 * payload_beats)
+      return -1;
+    return section;
+  endfunction
+
+  // Packet beat with random non-zero bytes in place of the padding. The
+  // bytes depend only on the seed, packet and beat, so that a beat keeps
+  // its data while it waits for s_axis_tready.
+  function automatic logic [255:0] input_beat(int packet, int beat, output int padded);
+    logic [255:0] word;
+    logic [255:0] descriptor;
+    int           page;
+    int           start;
+    int           first_byte;
+    int unsigned  random;
+
+    page       = packet_page[packet];
+    word       = packet_beat(page, beat);
+    descriptor = packet_beat(page, 0);
+    padded     = 0;
+    start      = padding_start(page);
+    first_byte = 32 * (beat - 1 - int'(descriptor[152:144]));
+    if (start < 0 || first_byte < 0 || first_byte + 32 <= start)
+      return word;
+    random = random_seed(seed, 32'h8000_0000 | (packet << 9) | beat);
+    for (int b = 0; b < 32; b++)
+      if (first_byte + b >= start) begin
+        word[8 * b +: 8] = 8'(next_random(random) % 255 + 1);
+        padded++;
+      end
+    return word;
+  endfunction
 
   function automatic int send_page(int page, int lane = -1);
     int packet;
@@ -978,6 +1040,7 @@ module edec_tb;
   task automatic drive_input();
     int  page;
     bit  last;
+    int  padded;
 
     if (core_judge && $isunknown(s_axis_tready))
       fail("s_axis_tready unknown");
@@ -992,6 +1055,7 @@ module edec_tb;
         feed_packet = feed_queue.pop_front();
         feed_beat   = 0;
         feed_busy   = 1'b1;
+        feed_padded = 1'b0;
       end
       if (feed_busy)
         feed_valid = !(feed_gap_percent != 0 && next_random(feed_random) % 100 < feed_gap_percent);
@@ -1000,8 +1064,9 @@ module edec_tb;
     page = feed_busy ? packet_page[feed_packet] : 0;
     last = feed_busy && feed_beat == page_beats(page) - 1;
     s_axis_tvalid <= feed_valid;
+    padded = 0;
     if (feed_valid) begin
-      s_axis_tdata <= packet_beat(page, feed_beat);
+      s_axis_tdata <= input_beat(feed_packet, feed_beat, padded);
       s_axis_tlast <= last;
     end else begin
       s_axis_tdata <= {8{next_random(feed_random)}};
@@ -1012,8 +1077,16 @@ module edec_tb;
     if (feed_valid && s_axis_tready === 1'b1) begin
       if (trace_beats)
         $display("BEAT s_axis cycle %0d packet %0d beat %0d", core_cycle + 1, feed_packet, feed_beat);
-      if (feed_beat == 0)
+      if (feed_beat == 0) begin
         descriptor_accepted(feed_packet, core_cycle + 1);
+        input_packets++;
+      end
+      if (padded != 0) begin
+        if (!feed_padded)
+          padding_packets++;
+        feed_padded   = 1'b1;
+        padding_bytes += longint'(padded);
+      end
       if (last) begin
         trace_event($sformatf("last beat of packet %0d", feed_packet));
         packet_last_cycle[feed_packet] = core_cycle + 1;
@@ -1125,6 +1198,7 @@ module edec_tb;
       $display("BEAT %s cycle %0d packet %0d beat %0d", stream_name(stream), core_cycle + 1,
                packet, beat);
     beats_seen[stream]++;
+    packet_beats_out[packet][stream]++;
     last_output_cycle   = core_cycle + 1;
     last_progress_cycle = core_cycle;
 
@@ -1406,6 +1480,7 @@ module edec_tb;
   bit          ring_background;
   int unsigned ring_random;
   longint      ring_words_checked;
+  int          hop_passed [32];
 
   function automatic logic [47:0] random_word();
     logic [31:0] low;
@@ -1437,6 +1512,7 @@ module edec_tb;
       if (seen !== sent)
         fail($sformatf("ring word %h should pass unchanged, seen %h", sent, seen));
     end else if (word_hop(sent) != 0) begin
+      hop_passed[word_hop(sent)]++;
       expected = {word_hop(sent) - 5'd1, sent[42:0]};
       if (seen !== expected)
         fail($sformatf("ring word %h should pass as %h, seen %h", sent, expected, seen));
@@ -1925,9 +2001,44 @@ module edec_tb;
     $display("FIGURE idle_end_ns %0.3f", idle_end);
   endtask
 
+  // One long page and two shorter ones, repeating, all literals: throughput
+  // measured as in the workload run
+  task automatic run_mixed();
+    int     sizes [3];
+    int     page;
+    int     first_packet;
+    longint symbols;
+    longint busy_cycles;
+
+    sizes[0] = 4096;
+    sizes[1] = 1560;
+    sizes[2] = 1560;
+    first_packet = packet_count;
+    symbols = 0;
+    for (int i = 0; i < 12; i++) begin
+      page = page_count;
+      build_huffman_page(sizes[i % 3], 11, 4, 0, 4'b0000, 100 + i);
+      void'(send_page(page));
+      symbols += longint'(page_literals(page) + 3 * page_sequences(page));
+    end
+    wait_drained();
+
+    busy_cycles = last_output_cycle - packet_first_cycle[first_packet] + 1;
+    $display("FIGURE mixed_symbols_per_kcycle %0d", (symbols * 1000) / busy_cycles);
+    $display("FIGURE lanes %0d", LANES);
+    note($sformatf("mixed: %0d symbols in %0d cycles", symbols, busy_cycles));
+    check_counters("mixed");
+  endtask
+
   // Pages in error interleaved with good pages keep their place
   task automatic run_malformed();
-    int good;
+    int           good;
+    int           group [4];
+    int           packets [4];
+    int           page;
+    int           expected;
+    logic [255:0] descriptor;
+
     load_suite(SUITE_MALFORMED);
     load_suite(SUITE_BASIC);
     good = 0;
@@ -1943,6 +2054,42 @@ module edec_tb;
     sink_mode[RECORD]  = SINK_RANDOM;
     wait_drained();
     check_counters("malformed");
+
+    // Literals without sequences, sequences without literals, a page over
+    // the output buffer (buffer_words_257), then a full page, back to back
+    build_suite();
+    group[0]   = literals_only_page;
+    group[1]   = sequences_only_page;
+    group[2]   = suite_page(SUITE_MALFORMED, 3);
+    group[3]   = suite_page(SUITE_BASIC, 4);
+    descriptor = packet_beat(group[2], 0);
+    if (page_sequences(group[0]) != 0 || page_literals(group[1]) != 0 || !page_full(group[3])
+        || !page_error(group[2]) || padding_start(group[2]) < 0
+        || (int'(descriptor[28:16]) + 31) / 32 + (int'(descriptor[44:32]) + 5) / 6 <= 256)
+      fail("pages chosen for the empty sections do not have the shapes needed");
+    foreach (group[i])
+      packets[i] = send_page(group[i]);
+    wait_drained();
+
+    // One beat for each empty stream and each page in error, ends in order
+    for (int i = 0; i < 4; i++) begin
+      page = group[i];
+      for (int stream = 0; stream < 2; stream++) begin
+        if (page_error(page))
+          expected = 1;
+        else if (stream == LITERAL)
+          expected = page_literals(page) == 0 ? 1 : page_literal_beats(page);
+        else
+          expected = page_sequences(page) == 0 ? 1 : page_record_beats(page);
+        if (packet_beats_out[packets[i]][stream] != expected)
+          fail($sformatf("%s: %0d %s beats, expected %0d", page_name(page),
+                         packet_beats_out[packets[i]][stream], stream_name(stream), expected));
+      end
+      if (i > 0 && (packet_lit_end[packets[i]] <= packet_lit_end[packets[i - 1]]
+                    || packet_seq_end[packets[i]] <= packet_seq_end[packets[i - 1]]))
+        fail($sformatf("%s ended before the page sent ahead of it", page_name(page)));
+    end
+    check_counters("empty sections");
 
     // Every malformed page in every lane
     lanes_strict = 1'b1;
@@ -2098,6 +2245,22 @@ module edec_tb;
     check_counters("match length code 47");
   endtask
 
+  // Error pages on lanes 1 and LANES - 1, one at a time
+  task automatic set_error_flags();
+    int bad;
+    bad = 0;
+    for (int p = 0; p < suite_pages[SUITE_MALFORMED] && bad < 2; p++)
+      if (page_error(suite_page(SUITE_MALFORMED, p))) begin
+        set_lane_enable(lane_bit(bad == 0 ? 1 : LANES - 1));
+        void'(send_page(suite_page(SUITE_MALFORMED, p), bad == 0 ? 1 : LANES - 1));
+        wait_drained();
+        bad++;
+      end
+    if (bad < 2)
+      fail("malformed suite has fewer than two pages in error");
+    set_lane_enable('1);
+  endtask
+
   // Register ring: registers, hop rules, snapshot, flags and allocation
   task automatic run_ring();
     logic [31:0] data;
@@ -2107,11 +2270,11 @@ module edec_tb;
     logic [47:0] word;
     int          pages [$];
     int          packet;
-    int          bad;
     longint      busy_before [LANES];
     longint      low [LANES];
     longint      high [LANES];
     logic [5:0]  unused [8];
+    int          hops [3];
     int          light_page;
     logic [LANES-1:0] upper_lanes;
     logic [LANES-1:0] error_lanes;
@@ -2183,6 +2346,35 @@ module edec_tb;
       if (i % 4 == 0)
         wait_ring(1 + i % 3);
     end
+
+    // Hops 1, 2 and 31 with every command, as requests and as replies, back
+    // to back. A request executed here by mistake would disable every lane,
+    // clear flags or start a handshake.
+    hops[0] = 1;
+    hops[1] = 2;
+    hops[2] = 31;
+    foreach (hops[h])
+      for (int c = 0; c < 8; c++) begin
+        word = ring_word(5'(hops[h]), 3'(c), h == 1 ? ADDRESS_ERROR_FLAGS : ADDRESS_LANE_ENABLE,
+                         h == 1 ? 32'hFFFF_FFFF : 32'd0);
+        ring_queue.push_back(word);
+        word[33] = 1'b1;
+        ring_queue.push_back(word);
+      end
+    for (int i = 0; i < 48; i++) begin
+      ring_collect(result);
+      if (!result[48])
+        fail($sformatf("directed hop word %0d lost", i));
+    end
+    foreach (hops[h])
+      if (hop_passed[hops[h]] < 8)
+        fail($sformatf("%0d requests with hop %0d checked, 8 sent", hop_passed[hops[h]], hops[h]));
+    read_live(ADDRESS_LANE_ENABLE, data);
+    if (data[LANES-1:0] !== '1)
+      fail($sformatf("LANE_ENABLE reads %h after words for other nodes", data));
+    read_status(status);
+    if (status !== 32'd0)
+      fail($sformatf("STATUS reads %h after words for other nodes", status));
     ring_background = 1'b1;
 
     // Allocation follows the enables, one page at a time
@@ -2242,17 +2434,7 @@ module edec_tb;
 
     // Error pages on known lanes, then flag clear
     error_lanes = lane_bit(1) | lane_bit(LANES - 1);
-    bad = 0;
-    for (int p = 0; p < suite_pages[SUITE_MALFORMED] && bad < 2; p++)
-      if (page_error(suite_page(SUITE_MALFORMED, p))) begin
-        set_lane_enable(lane_bit(bad == 0 ? 1 : LANES - 1));
-        void'(send_page(suite_page(SUITE_MALFORMED, p), bad == 0 ? 1 : LANES - 1));
-        wait_drained();
-        bad++;
-      end
-    if (bad < 2)
-      fail("malformed suite has fewer than two pages in error");
-    set_lane_enable('1);
+    set_error_flags();
     check_counters("ring errors");
     if (flags_value !== error_lanes)
       fail($sformatf("ERROR_FLAGS %b after errors on lanes 1 and %0d", flags_value, LANES - 1));
@@ -2287,6 +2469,57 @@ module edec_tb;
     flags_expected = '0;
     wait_handshake();
     check_counters("clear of all flags");
+
+    // Clear of flag A directly followed by a clear of flag B: the second is
+    // dropped with not_ready, and only A is cleared
+    set_error_flags();
+    check_counters("errors again");
+    if (flags_value !== error_lanes)
+      fail($sformatf("ERROR_FLAGS %b after errors on lanes 1 and %0d", flags_value, LANES - 1));
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(1))));
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b0)
+      fail($sformatf("clear of lane 1 with no handshake busy: reply %h", result[47:0]));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b1)
+      fail($sformatf("clear of lane %0d in the next ring cycle has not_ready clear: reply %h",
+                     LANES - 1, result[47:0]));
+    flags_expected[1] = 1'b0;
+    wait_handshake();
+    check_counters("clear right behind a clear");
+    if (flags_value !== lane_bit(LANES - 1))
+      fail($sformatf("ERROR_FLAGS %b after back-to-back clears, expected %b", flags_value,
+                     lane_bit(LANES - 1)));
+
+    // Snapshot directly followed by a clear: the clear is dropped
+    ring_queue.push_back(ring_word(5'd0, COMMAND_SNAPSHOT, 6'd0, 32'd0));
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b0)
+      fail($sformatf("snapshot with no handshake busy: reply %h", result[47:0]));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b1)
+      fail($sformatf("clear right behind a snapshot has not_ready clear: reply %h", result[47:0]));
+    wait_handshake();
+    read_held(ADDRESS_ERROR_FLAGS, data);
+    if (data[LANES-1:0] !== lane_bit(LANES - 1))
+      fail($sformatf("ERROR_FLAGS %b after a clear dropped behind a snapshot, expected %b",
+                     data[LANES-1:0], lane_bit(LANES - 1)));
+    check_counters("clear right behind a snapshot");
+
+    // The dropped clear sent again once STATUS shows no handshake
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %h: handshake busy before the clear is sent again", status));
+    write_register(ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1)), not_ready);
+    if (not_ready !== 1'b0)
+      fail("clear sent again with no handshake busy has not_ready set");
+    flags_expected = '0;
+    wait_handshake();
+    check_counters("clear sent again");
+    if (flags_value !== '0)
+      fail($sformatf("ERROR_FLAGS %b after the clear was sent again", flags_value));
 
     // Busy counters stand still while idle
     for (int k = 0; k < LANES; k++)
@@ -2577,6 +2810,10 @@ module edec_tb;
     feed_busy       = 1'b0;
     feed_valid      = 1'b0;
     feed_hold       = 1'b0;
+    feed_padded     = 1'b0;
+    padding_bytes   = 0;
+    padding_packets = 0;
+    input_packets   = 0;
     feed_gap_percent = 0;
     progress_exempt = 1'b0;
     last_progress_cycle = 0;
@@ -2589,6 +2826,8 @@ module edec_tb;
     ring_sent_tracked = 1'b0;
     ring_background = 1'b0;
     ring_words_checked = 0;
+    foreach (hop_passed[h])
+      hop_passed[h] = 0;
     need_packet     = -1;
     need_beat       = -1;
     need_sum        = 0;
@@ -2698,10 +2937,15 @@ module edec_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "overlap":    run_overlap();
+      "mixed":      run_mixed();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_core(16);
+    note($sformatf("%0d padding bytes randomized in %0d of %0d packets",
+                   padding_bytes, padding_packets, input_packets));
+    if (input_packets != 0 && padding_bytes == 0)
+      fail("no packet of this run carried padding after its sequence bitstream");
     $display("NOTE %0d literal beats, %0d record beats, %0d ring words checked, %0d core cycles",
              beats_seen[LITERAL], beats_seen[RECORD], ring_words_checked, core_cycle);
     if (error_count == 0)
