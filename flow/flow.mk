@@ -16,6 +16,7 @@ LAYOUT_FILES     = $(addprefix $(CURDIR)/flow/, floorplan.tcl scan_swap.tcl \
                      pins.tcl macros.tcl pdn.tcl scan_stitch.tcl)
 PLACED_DEF       = $(LAYOUT_BUILD)/edec_placed.def
 PLACED_PICTURE   = $(LAYOUT_BUILD)/edec_placed.png
+FINAL_PICTURE    = $(LAYOUT_BUILD)/edec_final.png
 PLATFORM_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                      asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                      asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -29,7 +30,7 @@ LAYOUT_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      NUM_CORES=$(NUM_CORES) $(LAYOUT_TOOL_VARS) \
                      -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global-route route final layout-picture layout-check \
+.PHONY: floorplan place cts global-route route final layout-picture final-picture layout-check \
         layout-check-selftest
 
 # ============================================================================
@@ -137,6 +138,10 @@ $(LAYOUT_REPORTS)/%_figures.rpt:
 layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
 	  PICTURE_FILE=$(PLACED_PICTURE) $(PICTURE_TOOL) -threads $(NUM_CORES) -no_splash -no_init -exit $(CURDIR)/flow/picture.tcl
+
+final-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_FILE=$(FINAL_PICTURE) $(PICTURE_TOOL) -threads $(NUM_CORES) -no_splash -no_init -exit $(CURDIR)/flow/picture.tcl
 
 layout-check: $(PLACED_DEF)
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \

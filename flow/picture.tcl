@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl    Picture of the placed design
+# picture.tcl    Picture of a placed or routed design
 # ----------------------------------------------------------------------------
 
 foreach lef $::env(PICTURE_LEFS) {

@@ -14,6 +14,7 @@ CHECK_CHAINS    ?= 22
 CHECK_SKEW_PS   = 80
 CHECK_SLVT_PCT  = 32
 CHECK_IDLE_PCT  = 15
+CHECK_SYMBOLS   = 800
 
 # ============================================================================
 # Inputs
@@ -52,9 +53,9 @@ CHECK_LEFS      = $(addprefix $(CHECK_LEF_DIR)/, asap7_tech_1x_201209.lef \
 CHECK_CELLS      = $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_SIM_MODELS = $(CHECK_CELLS) $(wildcard tb/models/fakeram*.sv)
 
-.PHONY: checks check-skew check-slvt check-power check-fourstate check-scan
+.PHONY: checks check-skew check-slvt check-power check-fourstate check-scan check-throughput
 
-checks: check-skew check-slvt check-power check-fourstate check-scan
+checks: layout-check check-skew check-slvt check-power check-fourstate check-scan check-throughput
 
 $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $@
@@ -132,3 +133,14 @@ check-scan: $(CHECK_CELLS)
 	scripts/run_check.sh $(CHECK_DIR)/scan/shift.log SCAN \
 	  $(call simulate_netlist,edec_scan_tb,$(CHECK_SIM_MODELS) $(CHECK_SCAN_NETLIST) \
 	    tests/edec_scan_tb.sv,+chains=$(CHECK_DIR)/scan/chains.memh)
+
+# ============================================================================
+# Throughput on mixed page sizes
+# ============================================================================
+# The mixed run holds a long page ahead of short ones, which the sustained
+# workload of equal pages does not show.
+check-throughput:
+	scripts/run_check.sh $(CHECK_DIR)/throughput/mixed_run.log BENCH \
+	  $(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=mixed)
+	scripts/run_check.sh $(CHECK_DIR)/throughput/mixed.log THROUGHPUT python3 scripts/bench_figure.py \
+	  --log $(CHECK_DIR)/throughput/mixed_run.log --figure mixed_symbols_per_kcycle --min $(CHECK_SYMBOLS)
