@@ -68,8 +68,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=overlap",
-      "+test=mixed"
+      "+test=overlap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -220,6 +220,7 @@ module edec_tb;
   longint      ring_cycle;
   int          ring_edges_since_release;
   bit          ring_judge;
+  bit          ring_start_done;
 
   task automatic fail(string message);
     error_count++;
@@ -2897,22 +2898,24 @@ module edec_tb;
     #0.2ns;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    // The ring branch runs on its own and is awaited by a flag, because a
+    // fork with join in this block breaks the C++ build of the sign-off bench
     fork
-      begin
-        wait_core(2);
-        #0.05ns;
-        core_judge = 1'b1;
-        wait_core(10);
-        release_core_reset();
-      end
       begin
         wait_ring(2);
         #0.05ns;
         ring_judge = 1'b1;
         wait_ring(2);
         release_ring_reset();
+        ring_start_done = 1'b1;
       end
-    join
+    join_none
+    wait_core(2);
+    #0.05ns;
+    core_judge = 1'b1;
+    wait_core(10);
+    release_core_reset();
+    wait (ring_start_done);
     wait_core(4);
     wait_ring(4);
 
