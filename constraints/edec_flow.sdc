@@ -33,7 +33,10 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fa
 # Port drive and load
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views leave the drive to the top's own cells
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 set_load 4  [all_inputs]
 set_load 4  [all_outputs]

@@ -151,3 +151,30 @@ layout-check-selftest: $(PLACED_DEF)
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
 	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	  --self-test $(LAYOUT_BUILD)/check_selftest
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, a Liberty view for each corner, netlist, SPEF and the SDC of each
+# mode, written from the routed database. Each Liberty view has a session of
+# its own.
+VIEWS_DIR     = build/views
+VIEW_CORNERS  = slow:SS fast:FF typical:TT
+
+view_name = $(word 1,$(subst :, ,$(1)))
+view_libs = $(call check_libs,$(word 2,$(subst :, ,$(1))))
+
+.PHONY: views
+
+views: $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(call view_name,$(corner)) \
+	  VIEW_LIBS="$(call view_libs,$(corner))" VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef VIEW_SDC=constraints/edec_func.sdc VIEW_DIR=$(VIEWS_DIR) \
+	  scripts/run_check.sh $(VIEWS_DIR)/$(call view_name,$(corner)).log VIEWS $(CHECK_LAYOUT_CMD) flow/views.tcl || exit 1;)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/edec.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/edec.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/edec.spef
+	cp constraints/edec_func.sdc constraints/edec_flow.sdc constraints/edec_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
