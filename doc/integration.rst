@@ -161,23 +161,28 @@ and their order is given in the scan-inserted netlist.
 
 Each revision is to be handed over with the views below, and a revision's
 views are used for integration once it is signed off (Carbondale-EDEC
-Specification, section 13.1). So far the Makefile builds revision A to
-GDS, in ``build/layout/results/asap7/edec/base``, and writes no abstract
-or timing model. Revision B has no views yet.
+Specification, section 13.1). ``make views`` writes those of revision A
+into ``build/views`` from the routed database. Revision B has no views yet.
 
-============  =======  ==========  ===========================================
-View          Format   Target      State and file
-============  =======  ==========  ===========================================
-Netlist       Verilog  make synth  Synthesized, build/edec/synth/edec.v
-Layout        DEF      make place  Placed, build/layout/edec_placed.def
-Layout        GDS      make final  Routed, 6_final.gds
-Layout        DEF      make final  Routed, 6_final.def
-Netlist       Verilog  make final  Routed, 6_final.v
-Parasitics    SPEF     make final  Extracted by the flow, 6_final.spef
-Constraints   SDC      none        Source files in constraints/:
-                                   edec_func.sdc (mode func),
-                                   edec_shift.sdc (mode shift) and
-                                   edec_flow.sdc (layout flow)
-Abstract      LEF      none        Not built yet
-Timing model  Liberty  none        Not built yet
-============  =======  ==========  ===========================================
+====================  =======  =================================================
+View                  Format   File in build/views
+====================  =======  =================================================
+Layout                GDS      edec.gds
+Abstract              LEF      edec.lef, signal pins on M4 and M5, supply pins
+                               on M9, obstructions on the layers in use
+Timing model, SS      Liberty  edec_slow.lib
+Timing model, FF      Liberty  edec_fast.lib
+Timing model, TT      Liberty  edec_typical.lib
+Netlist               Verilog  edec.v, routed, with scan chains and tree
+Parasitics            SPEF     edec.spef, extracted by the flow
+Constraints           SDC      edec_func.sdc (mode func), edec_shift.sdc
+                               (mode shift), edec_flow.sdc (sourced by both)
+====================  =======  =================================================
+
+Each timing model is written in a session that loads only its own corner,
+because a session with several corners loaded can give the fast model the
+slow corner's clock-to-output delays and so hide hold misses at the top. The models count no driving cell at the input
+ports, since the top drives them with its own cells. Path exceptions with
+``-through`` or ``-to`` are left out of the models, so a model can be
+tighter than the block. The SRAM views are typical only, so the models'
+paths through an SRAM are estimates.
