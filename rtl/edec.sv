@@ -4,7 +4,7 @@
 
 module edec #(
   parameter int LANES       = 3,
-  parameter int SCAN_CHAINS = 22
+  parameter int SCAN_CHAINS = 23
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,

@@ -41,7 +41,7 @@ module edec_drain #(
   input  logic                    m_seq_tready
 );
 
-  localparam int DEPTH       = 2 * LANES;
+  localparam int DEPTH       = 3 * LANES;
   localparam int PTR_BITS    = $clog2(DEPTH);
   localparam int COUNT_BITS  = $clog2(DEPTH + 1);
   localparam int WORDS       = 4;

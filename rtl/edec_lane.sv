@@ -67,6 +67,11 @@ module edec_lane #(
   logic              page_end_error;
   logic              page_active;
   logic              output_sent;
+  logic [7:0]        decode_base;
+  logic [8:0]        held_words;
+  logic [7:0]        held_low;
+  logic [7:0]        literal_words;
+  logic [8:0]        record_word_count;
   logic [1:0]        lit_mode;
   logic [7:0]        rle_byte;
   logic [12:0]       lit_count;
@@ -97,6 +102,10 @@ module edec_lane #(
     .decode_finished  (decode_finished),
     .decode_error     (decode_error),
     .output_sent      (output_sent),
+    .held_words       (held_words),
+    .held_low         (held_low),
+    .literal_words    (literal_words),
+    .decode_base      (decode_base),
     .free             (free),
     .busy             (busy),
     .done_pulse       (done_pulse),
@@ -579,7 +588,6 @@ module edec_lane #(
   logic [255:0] record_data;
   logic         record_grant;
   logic         records_done;
-  logic [8:0]   record_word_count;
   logic [2:0]   record_last_count;
 
   edec_literal_packer literal_packer (
@@ -602,6 +610,7 @@ module edec_lane #(
     .copy_request   (copy_request),
     .copy_word      (copy_word),
     .input_data     (input_rdata),
+    .word_total     (literal_words),
     .urgent_request (literal_urgent),
     .lazy_request   (literal_lazy),
     .write_enable   (literal_write),
@@ -630,14 +639,16 @@ module edec_lane #(
     .last_word_records (record_last_count)
   );
 
-  assign record_grant       = record_request && !literal_urgent;
-  assign literal_lazy_grant = literal_lazy && !literal_urgent && !record_request;
+  logic drain_read;
+
+  assign record_grant       = record_request && !literal_urgent && !drain_read;
+  assign literal_lazy_grant = literal_lazy && !literal_urgent && !record_request && !drain_read;
 
   assign decode_finished = literal_done && huffman_done && records_done;
   assign decode_error    = (|reader_error) || huffman_error || fse_error;
 
   // ---------------------------------------------------------------------------
-  // Drain answers
+  // Drain pages: the front page is sent, the next one waits behind it
   // ---------------------------------------------------------------------------
 
   logic        drain_lit_empty_q;
@@ -647,6 +658,91 @@ module edec_lane #(
   logic [7:0]  drain_record_final_q;
   logic [2:0]  drain_record_tail_q;
   logic        drain_error_q;
+  logic [7:0]  drain_base_q;
+  logic        next_valid_q;
+  logic        next_lit_empty_q;
+  logic [7:0]  next_lit_final_q;
+  logic [4:0]  next_lit_tail_q;
+  logic        next_record_empty_q;
+  logic [7:0]  next_record_final_q;
+  logic [2:0]  next_record_tail_q;
+  logic        next_error_q;
+  logic [7:0]  next_base_q;
+
+  logic        ended_lit_empty;
+  logic [7:0]  ended_lit_final;
+  logic        ended_record_empty;
+  logic [7:0]  ended_record_final;
+  logic        front_from_next;
+  logic        front_from_end;
+
+  assign ended_lit_empty    = page_end_error || (lit_count == 13'd0);
+  assign ended_lit_final    = literal_words - 8'd1;
+  assign ended_record_empty = page_end_error || (record_word_count == 9'd0);
+  assign ended_record_final = 8'(record_word_count - 9'd1);
+
+  // The front slot is free once both of its streams are sent
+  assign front_from_next = output_sent && next_valid_q;
+  assign front_from_end  = output_sent && page_end;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      next_valid_q <= 1'b0;
+    end else if (page_end && !output_sent) begin
+      next_valid_q <= 1'b1;
+    end else if (front_from_next) begin
+      next_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (page_end && !output_sent) begin
+      next_lit_empty_q    <= ended_lit_empty;
+      next_lit_final_q    <= ended_lit_final;
+      next_lit_tail_q     <= lit_count[4:0];
+      next_record_empty_q <= ended_record_empty;
+      next_record_final_q <= ended_record_final;
+      next_record_tail_q  <= record_last_count;
+      next_error_q        <= page_end_error;
+      next_base_q         <= decode_base;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (front_from_next) begin
+      drain_lit_empty_q    <= next_lit_empty_q;
+      drain_lit_final_q    <= next_lit_final_q;
+      drain_lit_tail_q     <= next_lit_tail_q;
+      drain_record_empty_q <= next_record_empty_q;
+      drain_record_final_q <= next_record_final_q;
+      drain_record_tail_q  <= next_record_tail_q;
+      drain_error_q        <= next_error_q;
+      drain_base_q         <= next_base_q;
+    end else if (front_from_end) begin
+      drain_lit_empty_q    <= ended_lit_empty;
+      drain_lit_final_q    <= ended_lit_final;
+      drain_lit_tail_q     <= lit_count[4:0];
+      drain_record_empty_q <= ended_record_empty;
+      drain_record_final_q <= ended_record_final;
+      drain_record_tail_q  <= record_last_count;
+      drain_error_q        <= page_end_error;
+      drain_base_q         <= decode_base;
+    end
+  end
+
+  // A new page is placed beside the front page, which is then the only one held
+  logic [8:0] front_lit_words;
+  logic [8:0] front_record_words;
+
+  assign front_lit_words    = drain_lit_empty_q ? 9'd0 : 9'(drain_lit_final_q) + 9'd1;
+  assign front_record_words = drain_record_empty_q ? 9'd0 : 9'(drain_record_final_q) + 9'd1;
+  assign held_words         = front_lit_words + front_record_words;
+  assign held_low           = drain_record_empty_q ? drain_base_q : drain_base_q + ~drain_record_final_q;
+
+  // ---------------------------------------------------------------------------
+  // Drain answers
+  // ---------------------------------------------------------------------------
+
   logic [7:0]  lit_sent_words_q;
   logic [7:0]  record_sent_words_q;
   logic        lit_sent_q;
@@ -661,27 +757,30 @@ module edec_lane #(
 
   logic        answer_void;
   logic        answer_empty;
-  logic        answer_data;
   logic        answer_last;
   logic [31:0] answer_keep;
   logic        lit_last_word;
   logic        record_last_word;
   logic [7:0]  drain_word;
+  logic [7:0]  drain_address;
   logic        lit_sent_next;
   logic        record_sent_next;
 
   assign lit_last_word    = lit_sent_words_q == drain_lit_final_q;
   assign record_last_word = record_sent_words_q == drain_record_final_q;
 
-  assign answer_void  = !page_active || (tok_stream ? record_sent_q : lit_sent_q);
-  assign answer_empty = !answer_void && (tok_stream ? drain_record_empty_q : drain_lit_empty_q);
-  assign answer_data  = token_here && !answer_void && !answer_empty;
-  assign answer_last  = answer_empty || (tok_stream ? record_last_word : lit_last_word);
-  assign drain_word   = tok_stream ? ~record_sent_words_q : lit_sent_words_q;
+  // A token that meets an urgent literal access gets a void beat, and the
+  // drain sends it again
+  assign answer_void   = !page_active || literal_urgent || (tok_stream ? record_sent_q : lit_sent_q);
+  assign answer_empty  = !answer_void && (tok_stream ? drain_record_empty_q : drain_lit_empty_q);
+  assign drain_read    = token_here && !answer_void && !answer_empty;
+  assign answer_last   = answer_empty || (tok_stream ? record_last_word : lit_last_word);
+  assign drain_word    = tok_stream ? ~record_sent_words_q : lit_sent_words_q;
+  assign drain_address = drain_base_q + drain_word;
 
   always_comb begin
     answer_keep = 32'd0;
-    if (answer_data) begin
+    if (drain_read) begin
       if (tok_stream) begin
         answer_keep = record_last_word ? ((32'd1 << drain_record_tail_q) - 32'd1) : 32'h3f;
       end else begin
@@ -698,27 +797,20 @@ module edec_lane #(
       lit_sent_q    <= 1'b1;
       record_sent_q <= 1'b1;
       drain_ready_q <= 1'b0;
-    end else if (page_end) begin
-      drain_lit_empty_q    <= page_end_error || (lit_count == 13'd0);
-      drain_lit_final_q    <= 8'((lit_count + 13'd31) >> 5) - 8'd1;
-      drain_lit_tail_q     <= lit_count[4:0];
-      drain_record_empty_q <= page_end_error || (record_word_count == 9'd0);
-      drain_record_final_q <= 8'(record_word_count - 9'd1);
-      drain_record_tail_q  <= record_last_count;
-      drain_error_q        <= page_end_error;
-      lit_sent_words_q     <= 8'd0;
-      record_sent_words_q  <= 8'd0;
-      lit_sent_q           <= 1'b0;
-      record_sent_q        <= 1'b0;
-      drain_ready_q        <= 1'b0;
+    end else if (front_from_next || front_from_end) begin
+      lit_sent_words_q    <= 8'd0;
+      record_sent_words_q <= 8'd0;
+      lit_sent_q          <= 1'b0;
+      record_sent_q       <= 1'b0;
+      drain_ready_q       <= 1'b0;
     end else begin
       lit_sent_q    <= lit_sent_next;
       record_sent_q <= record_sent_next;
       drain_ready_q <= page_active && !(lit_sent_next && record_sent_next);
-      if (answer_data && !tok_stream) begin
+      if (drain_read && !tok_stream) begin
         lit_sent_words_q <= lit_sent_words_q + 8'd1;
       end
-      if (answer_data && tok_stream) begin
+      if (drain_read && tok_stream) begin
         record_sent_words_q <= record_sent_words_q + 8'd1;
       end
     end
@@ -745,7 +837,7 @@ module edec_lane #(
       out_last_q   <= token_here && !answer_void && answer_last;
       out_error_q  <= token_here && !answer_void && drain_error_q;
       out_keep_q   <= answer_keep;
-      out_data_q   <= answer_data;
+      out_data_q   <= drain_read;
     end
   end
 
@@ -757,30 +849,38 @@ module edec_lane #(
   assign out_keep   = out_keep_q;
   assign out_data   = out_data_q ? output_rdata : 256'd0;
 
-  // Output buffer port
+  // ---------------------------------------------------------------------------
+  // Output buffer port: urgent literal, drain read, record, lazy literal
+  // ---------------------------------------------------------------------------
+
+  logic       record_turn;
+  logic [7:0] page_word;
+  logic [7:0] page_address;
+
+  assign record_turn  = !literal_urgent && record_request;
+  assign page_word    = record_turn ? record_word : literal_word;
+  assign page_address = decode_base + page_word;
+
   always_comb begin
-    output_ce    = 1'b0;
+    output_ce    = literal_urgent || drain_read || record_request || literal_lazy;
     output_we    = 1'b0;
-    output_addr  = drain_word;
-    output_wdata = literal_data;
-    if (decoding) begin
-      if (literal_urgent) begin
-        output_ce   = 1'b1;
-        output_we   = literal_write;
-        output_addr = literal_word;
-      end else if (record_request) begin
-        output_ce    = 1'b1;
-        output_we    = 1'b1;
-        output_addr  = record_word;
-        output_wdata = record_data;
-      end else if (literal_lazy) begin
-        output_ce   = 1'b1;
-        output_we   = literal_write;
-        output_addr = literal_word;
-      end
-    end else if (answer_data) begin
-      output_ce = 1'b1;
+    output_addr  = page_address;
+    output_wdata = record_turn ? record_data : literal_data;
+    if (drain_read) begin
+      output_addr = drain_address;
+    end else if (record_turn) begin
+      output_we = 1'b1;
+    end else begin
+      output_we = literal_write;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // A page starts and ends only while at most one decoded page is held
+  lane_start_with_two_held : assert property (@(posedge clk) disable iff (rst) !(decode_start && next_valid_q));
+  lane_end_with_two_held   : assert property (@(posedge clk) disable iff (rst) !(page_end && next_valid_q));
 
 endmodule

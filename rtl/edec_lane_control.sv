@@ -24,8 +24,12 @@ module edec_lane_control #(
   input  logic              decode_finished,
   input  logic              decode_error,
 
-  // Drain status
+  // Output buffer
   input  logic              output_sent,
+  input  logic [8:0]        held_words,
+  input  logic [7:0]        held_low,
+  input  logic [7:0]        literal_words,
+  output logic [7:0]        decode_base,
 
   // Page status
   output logic              free,
@@ -77,7 +81,7 @@ module edec_lane_control #(
   page_state_t            state;
   logic                   loaded_error_q;
   logic [1:0]             setup_count_q;
-  logic                   output_held_q;
+  logic [1:0]             held_q;
   logic [GUARD_WIDTH-1:0] guard_q;
   logic                   free_q;
   logic                   done_pulse_q;
@@ -91,6 +95,8 @@ module edec_lane_control #(
   logic                   page_ends;
   logic                   page_fails;
   logic                   start_decode;
+  logic                   front_sent;
+  logic                   place_found;
 
   assign write_here = wr_valid && (wr_lane == 2'(LANE));
 
@@ -188,12 +194,44 @@ module edec_lane_control #(
   end
 
   // ---------------------------------------------------------------------------
+  // Output buffer placement
+  // ---------------------------------------------------------------------------
+
+  // A page's literal words run up from its base and its record words down from
+  // it, modulo 256. A page that starts while one decoded page is held is placed
+  // just below that page's lowest word, and its words must fit in the rest.
+  logic [7:0]  decode_base_q;
+  logic        fits_q;
+  logic [9:0]  placed_words;
+  logic [14:0] placed_demand;
+
+  // ceil(L / 32) + ceil(N / 6) <= 256 - held is tested as N + 6 * (held + ceil(L / 32)) <= 1536
+  assign placed_words  = 10'(held_words) + 10'(literal_words);
+  assign placed_demand = 15'(seq_count) + {3'd0, placed_words, 2'd0} + {4'd0, placed_words, 1'b0};
+
+  always_ff @(posedge gated_clk) begin
+    fits_q <= placed_demand <= 15'd1536;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_base_q <= 8'd0;
+    end else if ((state == SETUP) && (setup_count_q == 2'd0) && place_found) begin
+      decode_base_q <= (held_q == 2'd0) ? 8'd0 : held_low - literal_words;
+    end
+  end
+
+  assign decode_base = decode_base_q;
+
+  // ---------------------------------------------------------------------------
   // Page sequencing
   // ---------------------------------------------------------------------------
 
-  assign start_decode = (state == LOADED) && !output_held_q && !loaded_error_q;
-  assign page_fails   = ((state == LOADED) && !output_held_q && loaded_error_q) || ((state == DECODE) && decode_error);
+  assign start_decode = (state == LOADED) && (held_q != 2'd2) && !loaded_error_q;
+  assign page_fails   = ((state == LOADED) && (held_q != 2'd2) && loaded_error_q) || ((state == DECODE) && decode_error);
   assign page_ends    = page_fails || ((state == DECODE) && decode_finished);
+  assign front_sent   = (held_q != 2'd0) && output_sent;
+  assign place_found  = (held_q == 2'd0) || fits_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,8 +263,9 @@ module edec_lane_control #(
           end
         end
         SETUP: begin
-          setup_count_q <= setup_count_q - 2'd1;
-          if (setup_count_q == 2'd0) begin
+          if (setup_count_q != 2'd0) begin
+            setup_count_q <= setup_count_q - 2'd1;
+          end else if (place_found) begin
             state          <= DECODE;
             decode_start_q <= 1'b1;
             decoding_q     <= 1'b1;
@@ -245,18 +284,18 @@ module edec_lane_control #(
     end
   end
 
-  // Output buffer occupancy and the guard against late tokens of the last page
+  // Decoded pages held for the drain and the guard against late tokens of the last page
   always_ff @(posedge clk) begin
     if (rst) begin
-      output_held_q <= 1'b0;
-      guard_q       <= '0;
-    end else if (page_ends) begin
-      output_held_q <= 1'b1;
-    end else if (output_held_q && output_sent) begin
-      output_held_q <= 1'b0;
-      guard_q       <= GUARD_WIDTH'(GUARD_CYCLES);
-    end else if (guard_q != '0) begin
-      guard_q <= guard_q - 1'b1;
+      held_q  <= 2'd0;
+      guard_q <= '0;
+    end else begin
+      held_q <= held_q + 2'(page_ends) - 2'(front_sent);
+      if (front_sent) begin
+        guard_q <= GUARD_WIDTH'(GUARD_CYCLES);
+      end else if (guard_q != '0) begin
+        guard_q <= guard_q - 1'b1;
+      end
     end
   end
 
@@ -278,7 +317,7 @@ module edec_lane_control #(
   end
 
   assign free           = free_q;
-  assign busy           = (state != EMPTY) || output_held_q;
+  assign busy           = (state != EMPTY) || (held_q != 2'd0);
   assign done_pulse     = done_pulse_q;
   assign done_error     = done_error_q;
   assign done_lit_count = done_lit_count_q;
@@ -287,6 +326,6 @@ module edec_lane_control #(
   assign decode_start   = decode_start_q;
   assign page_end       = page_ends;
   assign page_end_error = page_fails;
-  assign page_active    = output_held_q && (guard_q == '0);
+  assign page_active    = (held_q != 2'd0) && (guard_q == '0);
 
 endmodule

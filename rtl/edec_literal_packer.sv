@@ -32,6 +32,7 @@ module edec_literal_packer (
   input  logic [127:0]      input_data,
 
   // Output buffer
+  output logic [7:0]        word_total,
   output logic              urgent_request,
   output logic              lazy_request,
   output logic              write_enable,
@@ -162,7 +163,8 @@ module edec_literal_packer (
     end
   end
 
-  assign done = done_q;
+  assign done       = done_q;
+  assign word_total = word_total_q;
 
   // ---------------------------------------------------------------------------
   // Sequencing
