@@ -8,7 +8,7 @@ CHECK_DIR       ?= build/checks
 CHECK_RESULTS   ?= build/layout/results/asap7/edec/base
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 CHECK_SDC       ?= constraints/edec_func.sdc
-CHECK_CHAINS    ?= 22
+CHECK_CHAINS    ?= 23
 
 # Limits of the specification
 CHECK_SKEW_PS   = 80

@@ -7,7 +7,7 @@
 module edec_tb;
 
   localparam int LANES        = 3;
-  localparam int CHAINS       = 22;
+  localparam int CHAINS       = 23;
   localparam int MEMORY_WORDS = 1 << 18;
   localparam int PAGE_LIMIT   = 4096;
   localparam int PACKET_LIMIT = 4096;

@@ -7,7 +7,7 @@
 module edec_fourstate_tb;
 
   localparam int  LANES        = 3;
-  localparam int  CHAINS       = 22;
+  localparam int  CHAINS       = 23;
   localparam int  BEAT_LIMIT   = 64;
 
   // Cycles in reset before the outputs are judged and in all, and the run

@@ -7,7 +7,7 @@
 module edec_scan_tb;
 
   localparam int  LANES       = 3;
-  localparam int  CHAINS      = 22;
+  localparam int  CHAINS      = 23;
   localparam int  FLUSH_EXTRA = 64;
   localparam int  ONE_SPACING = 3;
   localparam real HALF_NS     = 5.0;
