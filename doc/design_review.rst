@@ -185,3 +185,64 @@ reviewed in the same way and added here.
      - ``C`` is fixed at RTL freeze from that synthesis, before the north
        pin order is final.
      - The project's chain check at every placement.
+   * - R17
+     - The architecture's descriptor gives the four literal stream sizes
+       and the payload length in beats, but not where the sequence
+       bitstream ends, and ``s_axis`` has no ``tkeep``. With 1,203 payload
+       bytes in 38 beats, a lane that searches down from byte 1,215 for the
+       end marker passes every test whose pages are padded with zeros, and
+       decodes wrong records from a parser that leaves old bytes there.
+     - High
+     - The descriptor carries ``seq_size``, and the lane places the
+       bitstream's last byte at the literal section's size plus
+       ``seq_size``. The interface description states that padding is
+       ignored.
+     - Every payload byte after the sequence bitstream is random in every
+       bench run that sends pages.
+   * - R18
+     - The architecture puts ``tlast`` and the error flag on the last beat
+       of each stream, but a page with no sequences has no record word, and
+       a page rejected for its lengths may have neither. Pairing pages by
+       ``tlast`` then gives the next page's records to this page's literals.
+     - High
+     - Every page sends at least one beat on each stream. An empty section
+       sends one beat with every keep bit low and ``tlast``, and a page in
+       error sends one such beat on each stream with ``tuser`` high.
+     - A page with literals alone, one with sequences alone and one
+       rejected for its lengths, back to back, checked beat by beat on both
+       streams.
+   * - R19
+     - Mixed page sizes idle the lanes behind a long page (R12). At four
+       lanes, pages of 4,096, 1,560, 1,560 and 1,560 literals in turn give
+       about 513 symbols per 1,000 cycles per lane, although each size on
+       its own reaches 800. The sustained workload of similar pages hides
+       this. At three lanes the bench's mixed run measured 519 (run B1).
+     - High
+     - A lane decodes its next page into the output-buffer words that its
+       waiting page leaves free, drain reads and decoder writes share the
+       buffer's port, and the order FIFO holds three pages a lane. The mixed
+       run rose to 716 and the workload to 865 (run B2), at the cost of 171
+       flip-flops and a 23rd scan chain. The rest of the gap to 800 lies in
+       the serial page loads and stays open.
+     - Bench run ``mixed`` and the project's throughput check, which fails
+       at 716.
+   * - R20
+     - The architecture has the node that reads a hop count of zero
+       execute a command and every other node forward the word unchanged.
+       Built so, a command for a later engine never reaches a count of
+       zero, and a bench written from the same sentence passes.
+     - High
+     - A command with hop zero is executed here, any other command passes
+       with its hop count less one, and a reply passes unchanged.
+     - Every forwarded word is checked against its hop rule in the ring
+       runs, with words of hop 1, 2 and 31 among them.
+   * - R21
+     - A flag clear that arrives while an earlier clear or snapshot is still
+       crossing to ``core_clk`` either vanishes behind a reply that looks
+       successful or rewrites the clear mask while ``core_clk`` samples it.
+     - Medium
+     - While the handshake is busy, a new snapshot or clear is dropped, the
+       crossing data stays stable and the reply has ``not_ready`` set, so
+       that software retries.
+     - Back-to-back clears of two flags, and a snapshot followed at once by
+       a clear (bench run ``ring``).

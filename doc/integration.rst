@@ -147,7 +147,7 @@ chip's floorplan.
 6 Test
 ======
 
-The block has ``C`` = 22 scan chains, each with its own ``scan_in`` and
+The block has ``C`` = 23 scan chains, each with its own ``scan_in`` and
 ``scan_out`` port, and each holds flip-flops of one clock only
 (Carbondale-EDEC Specification, section 12). Mode ``shift``, with
 ``scan_en`` and ``test_mode`` high, is defined in the Carbondale-EDEC

@@ -14,7 +14,7 @@ stream and returns its literals and sequence records, in the order in which
 the packets arrived, on two output streams. A register-ring node on its own
 clock gives access to lane enables, error flags and counters. Every
 statement below can be checked at the ports. ``LANES`` is 3 and the scan
-chain count ``C`` is 22.
+chain count ``C`` is 23.
 
 2 Ports
 =======
@@ -251,8 +251,11 @@ LL code <= 31, ML code <= 47, OF code <= 12
 
 A packet goes to the lowest-numbered lane that is enabled and free, and the
 lane number joins the order of pages. A lane is free once it has ended
-decoding its page. It starts decoding the next page once the output of the
-previous one has been read out. With no enabled lane free, ``s_axis_tready``
+decoding its page. It holds up to two decoded pages whose output waits to
+be read out. It starts decoding its next page at once if it holds none,
+while it holds one if the two pages need at most 256 output words together
+(``ceil(L / 32) + ceil(N / 6)`` each), and otherwise once the older page
+has been read out. With no enabled lane free, ``s_axis_tready``
 stays low between packets. A lane enable that changes while a packet is
 being loaded applies from the next packet. A disabled lane still finishes
 and returns the page it holds.

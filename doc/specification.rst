@@ -154,19 +154,21 @@ edec_literal_packer   One 256-bit assembly register for each stream
 edec_sequence_packer  Three records to each 128-bit half word
 ====================  ===================================================
 
-A lane can hold two pages, one in its output buffer that waits for the
-drain and the next one loading or loaded. ``free`` rises as soon as
-decoding ends, because the next page needs only the input buffer and the
-table bank. The lane checks the decoding rules and reports the page's
+A lane can hold three pages, two decoded pages in its output buffer that
+wait for the drain and a third loading or loaded. A loaded page starts
+decoding while one decoded page is held if the two fit in the output
+buffer together (section 5.3), and otherwise once the held page has been
+sent. ``free`` rises as soon as decoding ends, because the next page needs
+only the input buffer and the table bank. The lane checks the decoding rules and reports the page's
 literal and sequence counts and its error flag to the ring node when it
 ends.
 
 3.4 Drain
 ---------
 
-The order FIFO holds lane numbers in arrival order and is ``2 x LANES``
-entries deep, because each lane can hold one page that waits for the drain
-while it loads the next. The east edge holds an output FIFO of four words
+The order FIFO holds lane numbers in arrival order and is ``3 x LANES``
+entries deep, because each lane can hold two decoded pages that wait for
+the drain while it loads a third. The east edge holds an output FIFO of four words
 for each stream and one credit counter for each stream. For each stream the
 credits, the FIFO entries and the tokens outstanding add up to four.
 
@@ -195,6 +197,14 @@ the head, against the ``LANES - 1`` cycles first planned. Tokens of a
 finished page can still reach its lane up to one round trip after its last
 beat. A lane therefore waits ``2 x LANES + 6`` cycles after that beat
 before it answers tokens of a new page.
+
+The drain reads share the output buffer's single port with the decoder of
+the lane's next page. Literal accesses that cannot wait go first: the write
+of a stream's full assembly register and the write that completes a merged
+word. A token that arrives in such a cycle is answered with a void beat,
+which sends no word and returns its credit, so the east edge issues the
+token again. Record writes and the other literal accesses wait for drain
+reads.
 
 A record word leaves as up to two 128-bit beats of ``m_seq``. A high half
 without a record is skipped. The last beat of each stream carries ``tlast``
@@ -273,25 +283,33 @@ of ``S`` symbols thus occupies a lane for ``S`` decode cycles and its load,
 so a lane on its own reaches the specification's limit (section 13.2) on
 pages of 1,560 symbols or more.
 
-The order of pages costs throughput too. A lane starts decoding a loaded page only
-after its previous page has left its output buffer, and that page leaves
-only after every earlier page has been decoded and drained. A lane that has
-decoded a page therefore waits for all lanes whose pages came before it,
-and a long page holds up the lanes behind it in the order.
+The order of pages costs throughput too. A decoded page leaves only after
+every earlier page has been decoded and drained, so a long page holds up
+the lanes behind it in the order. A lane whose output buffer holds one
+waiting page decodes its next page beside it when the two fit, but a lane
+that holds two waiting pages stops until the older one has been sent.
 
-The workload run of the bench measures the sustained throughput listed
-below, in symbols per 1,000 cycles for each lane, over 48 pages of 4 KB.
-The three-lane figure is from run F1 (see the run table).
+Two bench runs measure the throughput, in symbols per 1,000 cycles for each
+lane. The workload run sends 48 pages of 4 KB compressed by Zstandard. The
+mixed run sends 12 pages of 4,096, 1,560 and 1,560 literals in turn, which
+puts a long page ahead of two short ones again and again. The figures are
+listed below (runs F1, B1 and B2 of the run table).
 
-=========================  =========================
-RTL                        Symbols per 1,000 cycles
-=========================  =========================
-Four lanes                 761
-Three lanes, as built      845
-=========================  =========================
+=====================================  ========  =====
+RTL                                    Workload  Mixed
+=====================================  ========  =====
+Four lanes, one page an output buffer  761       none
+Three lanes, one page an output        845       519
+buffer
+Three lanes, two pages an output       865       716
+buffer, as built
+=====================================  ========  =====
 
-The four-lane figure falls short of that limit, and the three-lane figure
-meets it. With fewer lanes a long page holds up fewer pages behind it.
+The workload figure meets the specification's limit of 800 and the mixed
+figure does not. The rest of the gap on mixed pages comes from loading,
+which takes the single input stream about 390 cycles a page and which a
+lane does only after it has decoded its current page, and from the start
+and end of a run of only 12 pages. The shortfall is listed as open.
 
 5 Memories
 ==========
@@ -340,15 +358,23 @@ and an OF table log of 8.
 5.3 Output buffer
 -----------------
 
-Literals are written from word 0 upward at their final byte offsets, and
-records from word 255 downward, six to a word. The layout is listed below.
+Each page has a base word ``B``. Its literals are written from word ``B``
+upward at their final byte offsets, and its records from word ``B - 1``
+downward, six to a word, with word numbers taken modulo 256. A page needs
+``LW = ceil(L / 32)`` literal words and ``RW = ceil(N / 6)`` record words.
+A page that starts with no page held has ``B = 0``. A page ``Q`` that
+starts while page ``P`` is held is placed just below ``P``'s lowest word,
+at ``B_Q = B_P - RW_P - LW_Q``, and may start only if ``LW_P + RW_P + LW_Q
++ RW_Q <= 256``. The lane tests this as ``N_Q + 6 x (LW_P + RW_P + LW_Q)
+<= 1,536``. A page in error holds no words. The layout of one page is
+listed below.
 
 ==================  =========================================================
 Word                Contents
 ==================  =========================================================
-``w`` from 0 up     Literals ``32w`` to ``32w + 31``, literal ``32w + k`` in
+``B + w``           Literals ``32w`` to ``32w + 31``, literal ``32w + k`` in
                     bits ``8k+7:8k``
-``255 - r``         Records ``6r`` to ``6r + 5``, record ``6r + 3h + i`` in
+``B - 1 - r``       Records ``6r`` to ``6r + 5``, record ``6r + 3h + i`` in
                     bits ``128h + 40i + 39 : 128h + 40i`` (``h`` 0 or 1,
                     ``i`` 0 to 2), bits 127:120 and 255:248 zero
 ==================  =========================================================
@@ -501,28 +527,30 @@ is freed along the north edge. The core height is rounded to a multiple of
 derived before that rounding.
 
 The main sizes are listed below beside the plan's four-lane estimate. The
-three-lane column holds the floorplan of run P2 (commit 7a9fdb8) for
-revision A and the sizes derived from it for revision B.
+three-lane column holds the floorplan of the frozen RTL (run F5, commit
+811caa8) for revision A and the sizes derived from it for revision B.
 
 ====================  ==================================  =================  ====================
 Size                  Derivation at three lanes           Plan, four lanes   Three lanes
 ====================  ==================================  =================  ====================
 Macro area            3 x (16.72 x 84.0 + 2 x 33.25 x     27,962 um2         20,971.4 um2
                       84.0)
-Scan cell area        Every flip-flop with a scan twin    8,300 um2          10,180.5 um2
+Scan cell area        Every flip-flop with a scan twin    8,300 um2          10,308.5 um2
                       counted as SDFHx1
-Core, A               Both areas over 0.50, 1.2 times     295.0 x 245.8 um   273.456 x 226.800 um
+Core, A               Both areas over 0.50, 1.2 times     295.0 x 245.8 um   273.996 x 228.960 um
                       as wide as tall
-Utilization, A        Both areas over the core area       50%                50.2%
-Width over height, A  Core width over core height         1.2                1.206
-Core height, B        (10,180.5 + 20,971.4) / 0.56 /      219.5 um           203.4 um
-                      273.456
-Strip taken in B      226.8 - 203.4                       26.3 um            23.4 um
+Die, A                Core and 2.16 um on every side      299.3 x 250.1 um   278.316 x 233.280 um
+Utilization, A        Both areas over the core area       50%                49.9%
+Width over height, A  Core width over core height         1.2                1.197
+Core height, B        (10,308.5 + 20,971.4) / 0.56 /      219.5 um           203.9 um
+                      273.996
+Die, B                Core and 2.16 um on every side      299.3 x 223.8 um   278.316 x 208.2 um
+Strip taken in B      228.96 - 203.9                      26.3 um            25.1 um
 Lane corridor         15 um, widened to the 0.432 um      16.3 um available  15.248 um
                       grid of the SRAMs
-West and east strips  Rest of the width, centred          15 um or more      38.9 um
-Middle band, A        226.8 - 2 x 84.0                    77.8 um            58.8 um
-Middle band, B        203.4 - 2 x 84.0                    51.5 um            35.4 um
+West and east strips  Rest of the width, centred          15 um or more      38.9 and 38.6 um
+Middle band, A        228.96 - 2 x 84.0                   77.8 um            61.0 um
+Middle band, B        203.9 - 2 x 84.0                    51.5 um            35.9 um
 ====================  ==================================  =================  ====================
 
 9.2 Placement
@@ -690,16 +718,17 @@ through the east half, because the scan ports are on the north edge. No
 chain ends on the first stage of a synchroniser. The clock gates' test
 enable is driven by ``scan_en``, which gets its own buffer tree.
 
-The chain count ``C`` was fixed from run S2 before the north pin order was
-set. The flip-flops of run S2 and the chains stitched in run P2 are listed
-below.
+The chain count ``C`` was fixed at RTL freeze from run S4, whose second
+page in each output buffer added 171 flip-flops and one ``core_clk``
+chain. The flip-flops and chains of the frozen RTL's layout (run F5) are
+listed below.
 
 ==========  ==========  ===================  ======
 Clock       Flip-flops  Outside the chains   Chains
 ==========  ==========  ===================  ======
-core_clk    13,407      2                    21
+core_clk    13,581      2                    22
 ring_clk    66          2                    1
-Total                                        22
+Total                                        23
 ==========  ==========  ===================  ======
 
 A scan-shift simulation must flush every chain, and a four-state

@@ -14,3 +14,12 @@ C2,be4f7fe,clock tree,3,,13.5,0,10.0,,,,5466 hold cells; skew 32.9 ps
 G4,be4f7fe,global route,3,77576,51.1,0,9.9,1,,,
 F2,be4f7fe,final,3,77576,58.2,0,7.4,,0,62019.8,extracted; skew 43.8 ps
 SO1,be4f7fe,sign-off,3,77576,66.0,0,5.6,,0,,SIGNOFF FAIL: gatesim clocks electrical record (structure allowed since)
+S3,f76ec6c,synthesis,3,64235,2,0,,,,29858.4,RTL of ff33137; layout estimate of the synthesis tool
+C3,before 7de517f,clock tree,3,,5.8,0,10.0,,,,SRAM clock buffer after the leaf; 9470 plain hold buffers
+F3,before 7de517f,final,3,82044,32.4,0,0.7,1,0,62622.8,SRAM clock buffer after the leaf
+C4,7de517f,clock tree,3,,24.4,0,10.0,,,,SRAM clock buffer beside the leaf driver; 3269 HB delay cells
+G5,7de517f,global route,3,75778,39.4,0,10.0,1,,,
+F4,7de517f,final,3,75778,48.2,0,8.3,1,0,62622.8,extracted; skew 27.2 ps; same DEF at f76ec6c
+B1,90cb81c,bench throughput,3,,,,,,,,workload 845 and mixed 519 symbols per 1000 cycles per lane (RTL ff33137)
+B2,811caa8,bench throughput,3,,,,,,,,workload 865 and mixed 716 symbols per 1000 cycles per lane (two pages an output buffer)
+S4,811caa8,synthesis,3,64775,1,0,,,,29953.7,two pages an output buffer; 13647 registers
