@@ -30,6 +30,25 @@ Model self-check                       Two Huffman symbols swapped and one ML
                                        in ``model/test_model.py``)
 Case files (the generator's            One digit of an expected literal beat
 ``--check``)                           flipped; exit 1
+Clock skew                             Layout F4 held to a limit of 20 ps in
+(``scripts/clock_skew.tcl``)           place of 80; SKEW FAIL at 29.7 ps
+SLVT share                             Netlist of F4 with every cell renamed
+(``scripts/slvt_share.py``)            to its SLVT twin; SLVT FAIL at 100%
+Idle power                             Busy-window dump of F4 given as the
+(``scripts/idle_power.tcl``)           idle one; POWER FAIL at 100.0%
+Four states after reset                Netlist of layout F2, whose output
+(``tests/edec_fourstate_tb.sv``)       sideband had no reset; FOURSTATE FAIL,
+                                       mended in the RTL since
+Scan chains                            Netlist of F4 with one scan input tied
+(``scripts/scan_chains.py`` and        to 0; the chain trace failed (1 of 22
+``tests/edec_scan_tb.sv``)             chains broken, 457 flops in none) and
+                                       so did the shift simulation (chain 2
+                                       out of step from cycle 638)
+Throughput                             Fails on the design as built (mixed
+(``scripts/bench_figure.py``)          run, 716 per lane), passes on the
+                                       workload run's log (845), and fails on
+                                       a log without the figure and on a
+                                       missing log
 Testbench                              Fifteen faults planted in a behavioural
                                        stand-in of the block (a transfer after
                                        reset, corrupted data, coupled streams,

@@ -23,3 +23,6 @@ F4,7de517f,final,3,75778,48.2,0,8.3,1,0,62622.8,extracted; skew 27.2 ps; same DE
 B1,90cb81c,bench throughput,3,,,,,,,,workload 845 and mixed 519 symbols per 1000 cycles per lane (RTL ff33137)
 B2,811caa8,bench throughput,3,,,,,,,,workload 865 and mixed 716 symbols per 1000 cycles per lane (two pages an output buffer)
 S4,811caa8,synthesis,3,64775,1,0,,,,29953.7,two pages an output buffer; 13647 registers
+C5,811caa8,clock tree,3,,7.3,0,9.7,,,,3112 HB delay cells; skew 12.3 ps
+G6,811caa8,global route,3,76115,46.7,0,9.9,3,,,
+F5,811caa8,final,3,76115,50.5,0,5.7,3,0,62734.1,extracted; skew 24.6 ps; frozen RTL
