@@ -37,3 +37,45 @@ Run F5 is the same flow on the frozen RTL (commit 811caa8), whose output
 buffers hold two pages and whose chains number 23. Run F4 rebuilt with the
 same thread count gave the same DEF and netlist digests, so the flow
 repeats exactly at eight threads.
+
+2 Function on the frozen RTL
+============================
+
+The bench, coverage and mutant checks of the sign-off command ran on the
+frozen RTL (commit 811caa8) with the bench that randomizes padding and
+tests empty sections, hop counts and back-to-back ring commands. All 12
+runs passed. Lines were covered to 99.7% and branches to 99.1%. The
+mutant check caught 28 of 30 in the whole draw (93.3%) and 16 of 20 in the
+control draw (80%).
+
+Survivors 30, 90 and 107 are those of run F1 and keep its answers. Two
+more survived, and each was answered with three further tests in private
+mutated copies of the RTL. None caught it, so no test was kept, and both
+stay listed below.
+
+=====  ======================================  ================================
+No.    Mutant                                  Tests tried
+=====  ======================================  ================================
+28     ML extra-bit mask of lane 2 never       the ``cycles`` run, which sends
+       loaded                                  every ML code with extra bits
+                                               through lane 2; 48 pages in
+                                               lane 2 with ML codes 32 to 47;
+                                               output-buffer contention
+92     Output-buffer write enable of lane 2    the ``cycles`` run; lane 2
+       held high while the literal packer      alone with both sinks ready 30%
+       owns the port                           of cycles; four-stream pages of
+                                               6 to 40 literals, with up to
+                                               three merges on one word
+=====  ======================================  ================================
+
+Mutant 28 holds the mask at its start value, which is all ones in the
+command's simulation. The masked field is already narrower than the mask,
+so nothing changes at the ports. From an unknown start the unchanged bench
+catches it. Mutant 92 turns the read half of a literal merge into a write
+of the stream's own partial word. The SRAM model returns the old word
+during a write, and the merge writes the correct word in the next cycle,
+before anything reads it. With an SRAM model that returns the new data
+during a write, the ``cycles`` run catches it. The kit's own behavioural
+model of the 256 x 256 SRAM ORs the write data into the stored word, unlike
+the project's model, which replaces it; no simulation here uses the kit's
+model.
