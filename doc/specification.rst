@@ -796,6 +796,8 @@ SLVT share                                Section 11.5
 Idle over full-load standard-cell power   Section 8
 Scan chains                               Section 12, every chain shifted in simulation
 Control outputs after reset               None unknown in a four-state simulation
+Throughput on mixed page sizes            800 or more for each lane in the bench run
+                                          ``mixed`` (section 4.4)
 Pins of revision B against revision A     Carbondale-EDEC Integration Notes, section 2
 Floorplan                                 Pin sides, keep-outs, macro orientation,
                                           routing layers as in sections 9 and 10
