@@ -48,10 +48,11 @@ runs passed. Lines were covered to 99.7% and branches to 99.1%. The
 mutant check caught 28 of 30 in the whole draw (93.3%) and 16 of 20 in the
 control draw (80%).
 
-Survivors 30, 90 and 107 are those of run F1 and keep its answers. Two
-more survived, and each was answered with three further tests in private
-mutated copies of the RTL. None caught it, so no test was kept, and both
-stay listed below.
+Survivors 30, 90 and 107 are those of run F1 and keep its answers. Three
+more survived. Mutants 28 and 92 were each answered with three further
+tests in private mutated copies of the RTL. None caught them, so no test
+was kept, and both stay listed below. Mutant 109 was answered by reasoning
+alone, and no further test was written for it.
 
 =====  ======================================  ================================
 No.    Mutant                                  Tests tried
@@ -77,5 +78,53 @@ during a write, and the merge writes the correct word in the next cycle,
 before anything reads it. With an SRAM model that returns the new data
 during a write, the ``cycles`` run catches it. The kit's own behavioural
 model of the 256 x 256 SRAM ORs the write data into the stored word, unlike
-the project's model, which replaces it; no simulation here uses the kit's
+the project's model, which replaces it. No simulation here uses the kit's
 model.
+
+Mutant 109 resets the lane 2 guard counter to 2 in place of 0. The counter
+then reaches 0 two cycles after the reset ends, and it only matters while
+the lane holds a decoded page, which takes hundreds of cycles after a
+reset. The reset runs, which access every port in the first cycle after
+each reset, pass with it.
+
+3 Sign-off run SO3
+==================
+
+The whole sign-off command ran on F5 from a clean worktree of commit
+fbb3588, with the lock compared and ``--record``. Its verdict was SIGNOFF
+PASS, with 28 checks passed and six not applicable (no frozen table, no
+antenna rules in the kit, no rebuilt views, no hardened levels, no listed
+faults, and the record written rather than compared). The figures are in
+``runs/signoff.csv`` and an excerpt of the report in
+``signoff_SO3/excerpt.txt``. Some lines of it are below::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    figure setup_slack_ns = 0.06827
+    figure hold_slack_ns = 0.003761
+    figure clock_slew_ps = 35.36
+    figure ir_drop_pct = 1.721
+    SIGNOFF PASS edec: 28 passed
+
+The figures of the three items that failed in SO1 are listed below.
+
+==========================  ==================  ==================
+Item                        SO1 (layout F2)     SO3 (layout F5)
+==========================  ==================  ==================
+Gate simulation             every run failed    24 of 24 runs pass
+                            at 0 ns
+Clock-pin slew at TT        69.1 ps on 11 pins  35.4 ps worst
+Scan outputs without a      10                  0
+port buffer
+Setup slack, SS             +66.0 ps            +68.3 ps
+Hold slack, FF              +5.6 ps             +3.8 ps
+Static IR drop              1.71%               1.72%
+==========================  ==================  ==================
+
+The DRC deck ran on 135 of the die's 672 windows, as the command draws
+them, and the SRAMs are black boxes there. The power and IR-drop figures
+rest on the SRAMs' stated power and are estimates. The mixed-page
+throughput, which the command does not measure, stays open (716 against
+800, own check ``check-throughput``).

@@ -26,3 +26,5 @@ S4,811caa8,synthesis,3,64775,1,0,,,,29953.7,two pages an output buffer; 13647 re
 C5,811caa8,clock tree,3,,7.3,0,9.7,,,,3112 HB delay cells; skew 12.3 ps
 G6,811caa8,global route,3,76115,46.7,0,9.9,3,,,
 F5,811caa8,final,3,76115,50.5,0,5.7,3,0,62734.1,extracted; skew 24.6 ps; frozen RTL
+RB1,fbb3588,final,3,76991,22.5,0,2.5,1,0,55632.2,revision B outline trial: core 273.996 x 203.040 um at 56.2%; skew 29.4 ps; 686 west and east pins in place and 155 north pins moved down only
+SO3,fbb3588,sign-off,3,76115,68.3,0,3.8,,0,62734.1,SIGNOFF PASS: 28 passed; lock compared; recorded in runs/signoff.csv
