@@ -164,11 +164,13 @@ reviewed in the same way and added here.
        35.4 um in revision B. The placement estimate of revision A already
        overflows by 33 tracks on 60 gcell edges near the north row.
      - Medium
-     - Open. The congestion map of the first global route decides between
-       moving the drain stages into the north gaps with the bus on M6, and
-       a wider band. Revision B's outline is routed globally before its
-       pins are fixed.
-     - Global-route overflow of zero in both outlines.
+     - Revision A's band is 61.0 um at RTL freeze. A trial layout of
+       revision B's outline from the frozen RTL's netlist (run RB1, core
+       273.996 x 203.040 um, a band of 35.0 um) overflowed by one track on
+       one gcell edge at global route and routed with no violation, so the
+       band stays as planned.
+     - Global-route overflow in both outlines (runs F5 and RB1), and the
+       routed trial of revision B.
    * - R15
      - The ring side learns of a core reset through a two-flop
        synchroniser, so a read in the first two or three ring cycles after
