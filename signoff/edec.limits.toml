@@ -112,3 +112,16 @@ top_supply_layer = "M9"
 figure = "symbols_per_kcycle_per_lane"
 value  = "bench_symbols_per_kcycle / bench_lanes"
 min    = 800
+
+# Outline at 50% utilization of the frozen scan netlist (10,308.5 um2 of
+# cells and 20,971.4 um2 of SRAMs), core rows rounded up to 2.16 um
+[[goal]]
+figure = "die_area_um2"
+max    = 65000
+
+# Die about 1.2 times as wide as it is tall
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.15
+max    = 1.25
