@@ -35,9 +35,11 @@ endef
 # ============================================================================
 # Layout
 # ============================================================================
-# The flow's scripts run on the layout tool in place of openroad
+# The flow's scripts run on the layout tool in place of openroad, and the
+# floorplan reads the tool's own repair settings from layout_settings.tcl.
 LAYOUT_TOOL      ?= /usr/local/bin/laypnr
-LAYOUT_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_TOOL)
+LAYOUT_TOOL_FILES = $(TOOLS_DIR)/layout_settings.tcl
+LAYOUT_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_TOOL) LAYOUT_TOOL_SETTINGS=$(LAYOUT_TOOL_FILES)
 LAYOUT_CMD        = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -exit
 
 # ============================================================================
