@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/revb.mk
 include scripts/checks.mk
 
 # ============================================================================
@@ -34,7 +35,10 @@ help:
 	@echo "make early         sign-off's early checks on the placed layout"
 	@echo "make final         layout through GDS"
 	@echo "make checks        the project's own checks on the final layout"
-	@echo "make signoff       layout, the whole sign-off run and the own checks"
+	@echo "make revb-final    revision B through GDS, from revision A's scan netlist"
+	@echo "make revb-checks   the own checks on revision B"
+	@echo "make pin-compare   revision B's pins against revision A's"
+	@echo "make signoff       both revisions, both sign-off runs and every own check"
 
 # ============================================================================
 # Model and cases
@@ -93,9 +97,12 @@ early: $(PLACED_DEF)
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-# Layout to GDS, the whole sign-off run and the project's own checks
-signoff: final
-	status=0; $(SIGNOFF) || status=1; $(MAKE) checks || status=1; exit $$status
+# Both revisions to GDS, the whole sign-off run of each level and every own
+# check, with a summary line for each
+SIGNOFF_ARGS ?= -j 4
+
+signoff:
+	scripts/signoff_all.sh $(SIGNOFF_ARGS)
 
 ci:
 	scripts/ci.sh

@@ -13,6 +13,11 @@ set margin       $::env(CORE_MARGIN)
 set row_step     2.16
 set site_width   0.054
 
+# Settings that the layout tool keeps in the database, beyond OpenROAD's
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
 # ============================================================================
 # Scan netlist area
 # ============================================================================
@@ -46,6 +51,34 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Reference outline
+# ============================================================================
+# Revision B starts from revision A's scan netlist, whose repair and port
+# buffers already count. It takes the cell area and core width that
+# revision A's floorplan recorded instead, so that both outlines rest on
+# the same figure.
+set reference ""
+if {[info exists ::env(FLOORPLAN_REFERENCE)]} {
+  set reference $::env(FLOORPLAN_REFERENCE)
+}
+if {$reference ne ""} {
+  set stream [open $reference]
+  set recorded [dict create {*}[read $stream]]
+  close $stream
+  foreach key {scan_cell_area_um2 macro_area_um2 core_width_um} {
+    if {![dict exists $recorded $key]} {
+      utl::error FLW 904 "floorplan: $reference has no $key"
+    }
+  }
+  puts [format "Reference outline %s" $reference]
+  puts [format "  netlist cell area   %10.1f um2, taken as %.1f um2" $cell_area \
+          [dict get $recorded scan_cell_area_um2]]
+  set cell_area  [dict get $recorded scan_cell_area_um2]
+  set macro_area [dict get $recorded macro_area_um2]
+  set ::env(FLOORPLAN_CORE_WIDTH) [dict get $recorded core_width_um]
+}
+
+# ============================================================================
 # Outline
 # ============================================================================
 # Revision B keeps revision A's width and gives up height.
@@ -74,3 +107,13 @@ puts [format "  macro area          %10.1f um2" $macro_area]
 puts [format "  core                %8.3f x %.3f um" $core_width $core_height]
 puts [format "  utilization         %10.3f"     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "  width over height   %10.3f"     [expr {$core_width / $core_height}]]
+
+# Outline record
+set stream [open $::env(RESULTS_DIR)/edec_outline.txt w]
+puts $stream [format "scan_cell_area_um2 %.3f" $cell_area]
+puts $stream [format "macro_area_um2     %.3f" $macro_area]
+puts $stream [format "core_width_um      %.3f" $core_width]
+puts $stream [format "core_height_um     %.3f" $core_height]
+puts $stream [format "die_width_um       %.3f" $die_width]
+puts $stream [format "die_height_um      %.3f" $die_height]
+close $stream

@@ -27,7 +27,7 @@ PLATFORM_LEFS    = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
 LAYOUT_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_BUILD) \
                      LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
-                     NUM_CORES=$(NUM_CORES) $(LAYOUT_TOOL_VARS) \
+                     NUM_CORES=$(NUM_CORES) $(LAYOUT_TOOL_VARS) $(LAYOUT_SETTINGS) \
                      -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts global-route route final layout-picture final-picture layout-check \
@@ -42,8 +42,9 @@ LAYOUT_FLOW      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACE_SETTINGS = $(shell sed -e '/ Clock tree and hold repair$$/,$$d' -e '/^\s*\(\#.*\)\?$$/d' \
                    $(CURDIR)/flow/config.mk | sha256sum)
 
-$(LAYOUT_BUILD)/inputs.sha: FORCE
-	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FILES),$(NUM_CORES) $(PLACE_SETTINGS))
+# A revision's own settings (LAYOUT_SETTINGS) count as inputs too.
+$(LAYOUT_BUILD)/inputs.sha: $(LAYOUT_NETLIST) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FILES) $(LAYOUT_TOOL_FILES),$(NUM_CORES) $(PLACE_SETTINGS)$(if $(LAYOUT_SETTINGS), $(LAYOUT_SETTINGS)))
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_BUILD)/inputs.sha
 	rm -rf $(LAYOUT_BUILD)/results $(LAYOUT_BUILD)/logs $(LAYOUT_BUILD)/reports $(LAYOUT_BUILD)/objects
@@ -68,6 +69,16 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/1_2_yosys.v
 	  || { echo "place: a constraint matches nothing (lines above)"; exit 1; }
 	ODB_FILE=$(LAYOUT_RESULTS)/3_place.odb DEF_FILE=$@ \
 	  $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# The scan netlist, as stitched after global placement and before any
+# repair, and the outline that the floorplan recorded. Revision B starts
+# from both.
+SCAN_NETLIST   = $(LAYOUT_BUILD)/edec_scan.v
+OUTLINE_RECORD = $(LAYOUT_RESULTS)/edec_outline.txt
+
+$(SCAN_NETLIST): $(PLACED_DEF)
+	ODB_FILE=$(LAYOUT_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$@ \
+	  $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_splash -exit flow/write_netlist.tcl
 
 # ============================================================================
 # Clock tree, routing and GDS
@@ -145,11 +156,11 @@ final-picture: $(FINAL_DEF)
 
 layout-check: $(PLACED_DEF)
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
-	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS))
+	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS)) $(LAYOUT_CHECK_ARGS)
 
 layout-check-selftest: $(PLACED_DEF)
 	python3 $(CURDIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
-	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS)) $(LAYOUT_CHECK_ARGS) \
 	  --self-test $(LAYOUT_BUILD)/check_selftest
 
 # ============================================================================

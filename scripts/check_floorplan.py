@@ -40,6 +40,10 @@ class CheckError(Exception):
 # ============================================================================
 # Flow settings
 # ============================================================================
+# Settings given on make's command line, which win over the file's
+OVERRIDES = {}
+
+
 def read_settings(path):
     settings = {}
     with open(path) as stream:
@@ -47,6 +51,7 @@ def read_settings(path):
             match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+    settings.update(OVERRIDES)
     return settings
 
 
@@ -731,8 +736,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT, help="0 leaves the aspect unchecked")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a flow setting given on the command line, over the file's")
     parser.add_argument("--self-test", metavar="FOLDER")
     args = parser.parse_args()
+    for item in args.set:
+        name, equals, value = item.partition("=")
+        if not equals or not re.fullmatch(r"[A-Z_0-9]+", name):
+            parser.error(f"--set {item}: NAME=VALUE expected")
+        OVERRIDES[name] = value
     if args.self_test:
         return self_test(args.def_path, args.config, args.lef, args.self_test, args.utilization, args.aspect)
     report = run(args.def_path, args.config, args.lef, args.utilization, args.aspect)

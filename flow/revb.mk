@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# revb.mk    Revision B layout from revision A's scan netlist
+# ----------------------------------------------------------------------------
+
+REVA_BUILD      := $(CURDIR)/build/layout
+REVA_RESULTS    := $(REVA_BUILD)/results/asap7/edec/base
+REVB_BUILD      := $(CURDIR)/build/layout_revb
+REVB_RESULTS    := $(REVB_BUILD)/results/asap7/edec/base
+REVB_CHECK_DIR  := build/checks_revb
+
+# ============================================================================
+# Revision B settings
+# ============================================================================
+# The netlist is revision A's after scan stitching, so the flow neither
+# swaps nor stitches again. The outline keeps revision A's core width and
+# the cell area that its floorplan recorded, at 56%, so that the strip
+# comes off the north edge alone.
+REVB_NETLIST     = $(REVA_BUILD)/edec_scan.v
+REVB_OUTLINE     = $(REVA_RESULTS)/edec_outline.txt
+REVB_UTILIZATION = 0.56
+
+REVB_SETTINGS    = FLOORPLAN_UTILIZATION=$(REVB_UTILIZATION) FLOORPLAN_REFERENCE=$(REVB_OUTLINE) \
+                   POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=
+
+REVB_MAKE        = $(MAKE) --no-print-directory LAYOUT_BUILD=$(REVB_BUILD) \
+                     LAYOUT_NETLIST=$(REVB_NETLIST) LAYOUT_SETTINGS="$(REVB_SETTINGS)"
+
+.PHONY: revb-place revb-global-route revb-final revb-layout-check revb-checks \
+        pin-compare pin-compare-selftest
+
+# ============================================================================
+# Layout
+# ============================================================================
+# Revision A is laid out through placement first, which gives the scan
+# netlist (flow.mk) and the outline record.
+revb-place: $(REVB_NETLIST)
+	$(REVB_MAKE) place layout-picture
+
+revb-global-route: $(REVB_NETLIST)
+	$(REVB_MAKE) global-route
+
+revb-final: $(REVB_NETLIST)
+	$(REVB_MAKE) final final-picture
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Revision B's die is wider than the aspect target, since it keeps revision
+# A's width, so the aspect is left to revision A's check.
+REVB_LAYOUT_CHECK_ARGS = --utilization $(REVB_UTILIZATION) --aspect 0 \
+                         --set FLOORPLAN_UTILIZATION=$(REVB_UTILIZATION)
+
+revb-layout-check:
+	$(REVB_MAKE) layout-check LAYOUT_CHECK_ARGS="$(REVB_LAYOUT_CHECK_ARGS)"
+
+# The throughput check runs on the RTL and is the same for both revisions.
+REVB_CHECK_VARS = CHECK_RESULTS=$(REVB_RESULTS) CHECK_DIR=$(REVB_CHECK_DIR)
+REVB_CHECKS     = revb-layout-check $(addprefix revb-check-,skew slvt power fourstate scan)
+
+revb-checks: $(REVB_CHECKS)
+
+revb-check-%:
+	$(REVB_MAKE) check-$* $(REVB_CHECK_VARS)
+
+# ============================================================================
+# Pins of the two revisions
+# ============================================================================
+# West and east pins stay where revision A has them; north pins keep their
+# x and order and move down with the edge.
+PIN_COMPARE = python3 scripts/compare_pins.py --reference $(REVA_RESULTS)/6_final.def \
+                --revised $(REVB_RESULTS)/6_final.def
+
+pin-compare:
+	$(PIN_COMPARE)
+
+pin-compare-selftest:
+	$(PIN_COMPARE) --self-test build/pin_compare_selftest
