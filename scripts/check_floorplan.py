@@ -578,26 +578,30 @@ class Netlist:
         return None
 
     def reached(self, net):
-        # The loads of a net, also through the buffers that repair put in.
+        # The loads of a net, also through the buffers and the inverter
+        # pairs that repair put in. A load behind an odd count of inverters
+        # is returned as inverted, so that it breaks a chain.
         found = []
-        pending = [net]
+        pending = [(net, 0)]
         seen = set()
         while pending:
-            current = pending.pop()
-            if current is None or current in seen:
+            current, inverted = pending.pop()
+            if current is None or (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for component, pin in self.loads.get(current, []):
                 if component == "PIN":
-                    found.append((component, pin))
+                    found.append((component, pin) if not inverted else ("INVERTED", pin))
                     continue
                 pins = self.master(component).pins
                 inputs = [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
                 outputs = [p for p, d in pins.items() if d["direction"] == "OUTPUT"]
-                if self.master(component).name.startswith("BUF") and len(inputs) == 1 and len(outputs) == 1:
-                    pending.append(self.net_of.get((component, outputs[0])))
+                name = self.master(component).name
+                if len(inputs) == 1 and len(outputs) == 1 and name.startswith(("BUF", "INV")):
+                    pending.append((self.net_of.get((component, outputs[0])),
+                                    inverted ^ int(name.startswith("INV"))))
                 else:
-                    found.append((component, pin))
+                    found.append((component, pin) if not inverted else ("INVERTED", pin))
         return found
 
 
@@ -710,8 +714,19 @@ def self_test(def_path, settings_path, lef_paths, folder, target_utilization, ta
     if end >= 0:
         faults.append(("scan chain cut", "scan: chains stitched end to end",
                        text[:end] + text[end + len("( PIN scan_out[0] )"):]))
-    if len(faults) != 3:
-        print("FAIL self-test: the placed design lacks a table bank, s_axis_tdata[0] or scan_out[0]")
+    # The buffer in front of scan_out[0] turned into an inverter leaves the
+    # chain with an odd count of inverters.
+    driver = re.search(r"\( PIN scan_out\[0\] \).*?\( (\S+) Y \)", text)
+    if driver:
+        component = re.search(r"^( +- " + re.escape(driver.group(1)) + r" )BUF\w*?_ASAP7_75t_(\w+)( )",
+                              text, re.MULTILINE)
+        if component:
+            faults.append(("scan chain inverted", "scan: chains stitched end to end",
+                           text[:component.start()] + component.group(1) + "INVx2_ASAP7_75t_"
+                           + component.group(2) + component.group(3) + text[component.end():]))
+    if len(faults) != 4:
+        print("FAIL self-test: the placed design lacks a table bank, s_axis_tdata[0], scan_out[0] "
+              "or a buffer in front of scan_out[0]")
         return 1
 
     os.makedirs(folder, exist_ok=True)
