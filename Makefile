@@ -52,9 +52,11 @@ cases-check:
 # ============================================================================
 # Simulation
 # ============================================================================
+# The mixed run also prints the lane cycle account.
 RUN ?= basic
 sim:
-	$(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=$(RUN))
+	$(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  $(if $(filter mixed,$(RUN)),tb/edec_lane_account.sv),+test=$(RUN))
 
 # ============================================================================
 # Synthesis

@@ -277,11 +277,16 @@ Carbondale-EDEC Interface Description, section 7.
 4.4 Throughput
 --------------
 
-A lane loads its next page only after it has decoded the current one, and
-loading takes about 390 cycles with a full Huffman table (estimate). A page
-of ``S`` symbols thus occupies a lane for ``S`` decode cycles and its load,
-so a lane on its own reaches the specification's limit (section 13.2) on
-pages of 1,560 symbols or more.
+A lane loads its next page only after it has decoded the current one.
+From its allocation, a page of ``T`` table beats and ``P`` payload beats
+loads in ``T + 2P + 4`` cycles on lanes 0 and 1 and in one more on lane 2,
+behind the second write-bus stage, because each payload beat fills two
+input-buffer words (run T1, section 4.4.1). A page with a full Huffman table (256
+table beats) thus loads in 288 cycles at 14 payload beats and in 332 at 36.
+Decoding takes one cycle a symbol and 29 to 39 cycles of start and finish.
+A lane on its own spends 1,884 cycles on a page of 1,560 literals, which
+gives 828 symbols per 1,000 cycles and meets the specification's limit
+(section 13.2).
 
 The order of pages costs throughput too. A decoded page leaves only after
 every earlier page has been decoded and drained, so a long page holds up
@@ -306,10 +311,119 @@ buffer, as built
 =====================================  ========  =====
 
 The workload figure meets the specification's limit of 800 and the mixed
-figure does not. The rest of the gap on mixed pages comes from loading,
-which takes the single input stream about 390 cycles a page and which a
-lane does only after it has decoded its current page, and from the start
-and end of a run of only 12 pages. The shortfall is listed as open.
+figure does not.
+
+4.4.1 Lane cycles of the mixed run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run T1 repeats the mixed run in the simulator on RTL commit 8a11d93, with
+the bench's lane account bound into the testbench. The account samples the
+control state of every lane in each cycle of the run's busy window, which
+runs from the first descriptor at the input to the last output beat, as for
+the bench figure (13,427 cycles). Each cycle of a lane falls into one of
+the categories below, and the run fails if a lane's categories do not add
+up to the window.
+
+==========================  =====================================================
+Category                    Lane state
+==========================  =====================================================
+Loading                     Allocated by the distributor and loading its page
+Waiting for the stream      Free between two of its pages
+Decoding                    Starting a loaded page, in setup, or decoding
+Waiting for the drain       Holding a loaded page that cannot start, because two
+                            decoded pages wait or the page does not fit beside
+                            the one that waits
+Idle before the first page  Free before its first page is allocated
+Idle after the last page    Free after its last page is decoded
+==========================  =====================================================
+
+The cycles of run T1 are listed below.
+
+==========================  ======  ======  ======  ======  =====
+Category                    Lane 0  Lane 1  Lane 2  Total   Share
+==========================  ======  ======  ======  ======  =====
+Loading                     958     1,198   1,493   3,649   9.1%
+Waiting for the stream      284     348     55      687     1.7%
+Decoding                    9,847   8,917   10,514  29,278  72.7%
+Waiting for the drain       0       0       355     355     0.9%
+Idle before the first page  1       337     625     963     2.4%
+Idle after the last page    2,337   2,627   385     5,349   13.3%
+Window                      13,427  13,427  13,427  40,281  100%
+==========================  ======  ======  ======  ======  =====
+
+The largest loss is at the end of the run. Lane 2 decodes page 9, the last
+page of 4,096 literals, until 385 cycles before the window ends, and pages
+10 and 11 cannot leave before it, while lanes 0 and 1 have finished their
+last pages 1,952 and 2,242 cycles earlier. At the start, lanes 1 and 2 wait
+337 and 625 cycles for their first page, because the single input stream
+loads one page at a time. Of the 687 cycles of waiting for the stream, 670
+fall while the stream loads another lane. The drain held lane 2 for 355
+cycles, on pages 5 and 7, each of which found two decoded pages waiting
+behind a page of 4,096 literals on another lane.
+
+4.4.2 Bound on the mixed run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The best that any schedule can reach on the same pages is bounded with a
+model that keeps three rules of the design. The input stream loads the
+pages one at a time in arrival order, a lane loads a page only after it
+has decoded the one before, and the drain sends the pages in arrival
+order. The model leaves out the output-buffer limit and the drain's token
+round trip, and it drains a page at one beat a cycle, so no schedule of
+the design can be faster. It takes the shortest times measured in run T1
+for each kind of page, which are listed below. The stream column counts
+the distributor's cycles on a page, and the load column the lane's, which
+include the write bus.
+
+========  =====  ======  =====  ======  ===============  ===========
+Literals  Pages  Stream  Load   Decode  Load and decode  Drain beats
+========  =====  ======  =====  ======  ===============  ===========
+4,096     4      331     332    4,125   4,457            128
+1,560     8      287     288    1,596   1,884            49
+========  =====  ======  =====  ======  ===============  ===========
+
+The bound follows in these steps:
+
+1. The input stream is busy 4 x 331 + 8 x 287 = 3,620 cycles, 27% of the
+   measured window, so it does not limit the run on its own.
+2. The lanes work 4 x 4,457 + 8 x 1,884 = 32,900 cycles in all, or 10,967
+   a lane if the work divided evenly. With whole pages the best split puts
+   six pages of 1,560 literals on one lane (11,304 cycles) and two pages of
+   4,096 and one of 1,560 on each of the others (10,798 cycles), so one
+   lane works at least 11,304 cycles.
+3. At the start, the second lane can begin its first load no earlier than
+   cycle 331 and the third no earlier than cycle 618, because the stream
+   loads one page at a time.
+4. At the end, the page decoded last and every page after it in the order
+   must still leave, at one beat a cycle at best.
+5. Every assignment of the 12 pages to the lanes is timed with each load as
+   early as the stream and its lane allow (177,147 assignments, with page
+   0 on lane 0 because the model's lanes are alike). The best gives pages
+   0, 6 and 10 to one lane, pages 1, 3, 8 and 11 to the second, and pages
+   2, 4, 5, 7 and 9 to the third, which works 11,993 cycles from cycle
+   618. Its last decode, of page 9, ends at cycle 12,655, and pages 9 to
+   11 then need 128 + 49 + 49 = 226 beats, so the last beat leaves at
+   cycle 12,881 at the earliest. The even split of step 2 ends later, at
+   cycle 13,168 at best, once the arrival order on the stream is kept.
+6. The bound is 28,864 x 1,000 / 12,881 / 3 = 746.9 symbols per 1,000
+   cycles and lane, against 716.6 measured (13,427 cycles).
+
+The bound is under 800. No assignment of these 12 pages to the lanes meets
+the limit with the lane's memories as built, so neither the distributor's
+choice of lane nor more room in the output buffer can make the mixed run
+pass. Run T1 takes 546 cycles more than the bound. Its last decode ends
+387 cycles later, mostly through the 355 cycles that lane 2 waited for the
+drain, and its tail is 159 cycles longer than one beat a cycle, through
+the drain's token round trip and its changes of head.
+
+The account points to the idle time at the end of the run and to loading,
+which together take 22.4% of the lane cycles. Both follow from the lane's
+memories and the length of the run, and not from the schedule. Over a run
+long enough for start and end not to count, this mix of pages allows at
+most 28,864 x 1,000 / 32,900 = 877 symbols per 1,000 cycles and lane. A
+lane that loaded its next page while it decoded, with a second input
+buffer and table bank, would raise the bound of this run to about 900 in
+the same model. The shortfall is listed as open.
 
 5 Memories
 ==========

@@ -139,8 +139,12 @@ check-scan: $(CHECK_CELLS)
 # ============================================================================
 # The mixed run holds a long page ahead of short ones, which the sustained
 # workload of equal pages does not show.
+# The lane account binds itself into the bench and prints where each lane
+# cycle went, from which the best that any schedule can reach is bounded.
 check-throughput:
 	scripts/run_check.sh $(CHECK_DIR)/throughput/mixed_run.log BENCH \
-	  $(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES),+test=mixed)
+	  $(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/edec_lane_account.sv,+test=mixed)
+	scripts/run_check.sh $(CHECK_DIR)/throughput/bound.log BOUND python3 scripts/throughput_bound.py \
+	  --log $(CHECK_DIR)/throughput/mixed_run.log
 	scripts/run_check.sh $(CHECK_DIR)/throughput/mixed.log THROUGHPUT python3 scripts/bench_figure.py \
 	  --log $(CHECK_DIR)/throughput/mixed_run.log --figure mixed_symbols_per_kcycle --min $(CHECK_SYMBOLS)
