@@ -7,6 +7,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/pictures.mk
 include flow/revb.mk
 include scripts/checks.mk
 

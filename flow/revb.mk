@@ -25,7 +25,7 @@ REVB_SETTINGS    = FLOORPLAN_UTILIZATION=$(REVB_UTILIZATION) FLOORPLAN_REFERENCE
 REVB_MAKE        = $(MAKE) --no-print-directory LAYOUT_BUILD=$(REVB_BUILD) \
                      LAYOUT_NETLIST=$(REVB_NETLIST) LAYOUT_SETTINGS="$(REVB_SETTINGS)"
 
-.PHONY: revb-place revb-global-route revb-final revb-layout-check revb-checks \
+.PHONY: revb-place revb-global-route revb-final revb-pictures revb-layout-check revb-checks \
         pin-compare pin-compare-selftest
 
 # ============================================================================
@@ -41,6 +41,9 @@ revb-global-route: $(REVB_NETLIST)
 
 revb-final: $(REVB_NETLIST)
 	$(REVB_MAKE) final final-picture
+
+revb-pictures:
+	$(REVB_MAKE) unit-picture congestion-picture
 
 # ============================================================================
 # Checks
