@@ -247,4 +247,7 @@ reviewed in the same way and added here.
        crossing data stays stable and the reply has ``not_ready`` set, so
        that software retries.
      - Back-to-back clears of two flags, and a snapshot followed at once by
-       a clear (bench run ``ring``).
+       a clear (bench run ``ring``), at the run's core clock and again with
+       ``core_clk`` at 5 ns. Only the slower clock catches a node that loads
+       the mask of a dropped clear, which now fails the ``ring`` run (run
+       K1).

@@ -28,3 +28,8 @@ G6,811caa8,global route,3,76115,46.7,0,9.9,3,,,
 F5,811caa8,final,3,76115,50.5,0,5.7,3,0,62734.1,extracted; skew 24.6 ps; frozen RTL
 RB1,fbb3588,final,3,76991,22.5,0,2.5,1,0,55632.2,revision B outline trial: core 273.996 x 203.040 um at 56.2%; skew 29.4 ps; 686 west and east pins in place and 155 north pins moved down only
 SO3,fbb3588,sign-off,3,76115,68.3,0,3.8,,0,62734.1,SIGNOFF PASS: 28 passed; lock compared; recorded in runs/signoff.csv
+F5R,1a667eb,final,3,76115,50.5,0,5.7,3,0,62734.1,F5 rebuilt on a new machine from committed files: the same figures as F5
+F6,2af4e2a,final,3,76656,23.3,0,6.3,2,0,62734.1,repair keeps the netlist's logic (no rebuilt cones or pin swaps); skew 24.4 ps; outline record written
+RB2,2af4e2a,final,3,78310,45.1,0,2.6,2,0,55632.1,revision B from F6's scan netlist: core 273.996 x 203.040 um (94 rows at 56% of F6's recorded cell area); skew 30.6 ps; frozen logic and pin order pass; 259 west and 427 east pins in place and 153 north pins moved down 25.92 um
+T1,8a11d93,bench,3,,,,,,,,mixed run with the lane cycle account: window 13427 cycles; 716.6 measured; best schedule 746.9
+K1,8a11d93,bench,3,,,,,,,,ring run with a 5 ns core-clock step: the ring-node mutant that loads a dropped clear's mask fails it; the unchanged RTL passes 12 of 12; coverage 99.7% and 99.1%; mutants 93.3% and 80%

@@ -245,12 +245,24 @@ module edec_tb;
       $display("TRACE %0t cycle %0d: %s", $realtime, core_cycle, message);
   endtask
 
-  // Clocks are started from the main process once +period_ns is read
+  function automatic void set_core_period(real ns);
+    core_high_ps   = int'(ns * 1000.0) / 2;
+    core_low_ps    = int'(ns * 1000.0) - core_high_ps;
+    core_period_ns = (core_high_ps + core_low_ps) / 1000.0;
+  endfunction
+
+  // Clocks are started from the main process once +period_ns is read. Both
+  // halves are read at the falling edge, so a period change takes effect
+  // there and never gives a short pulse.
   task automatic run_core_clock();
+    int low_ps;
+    int high_ps;
     forever begin
-      #(core_low_ps * 1ps);
+      low_ps  = core_low_ps;
+      high_ps = core_high_ps;
+      #(low_ps * 1ps);
       core_clk = 1'b1;
-      #(core_high_ps * 1ps);
+      #(high_ps * 1ps);
       core_clk = 1'b0;
     end
   endtask
@@ -2262,6 +2274,81 @@ module edec_tb;
     set_lane_enable('1);
   endtask
 
+  // Clears right behind a clear and right behind a snapshot. The flags are
+  // set at the run's core clock and the clears are sent at clock_ns. At a
+  // core clock faster than the ring clock the core copies the flags before
+  // the dropped command reaches the node, which hides a node that takes the
+  // mask of a dropped command.
+  task automatic clears_behind_commands(real clock_ns);
+    logic [31:0]      data;
+    logic [31:0]      status;
+    logic             not_ready;
+    logic [48:0]      result;
+    logic [LANES-1:0] error_lanes;
+    string            clock_text;
+
+    error_lanes = lane_bit(1) | lane_bit(LANES - 1);
+    set_error_flags();
+    check_counters("errors again");
+    if (flags_value !== error_lanes)
+      fail($sformatf("ERROR_FLAGS %b after errors on lanes 1 and %0d", flags_value, LANES - 1));
+
+    set_core_period(clock_ns);
+    wait_core(2);
+    clock_text = $sformatf("core clock %0d ps", core_high_ps + core_low_ps);
+    note($sformatf("clears behind commands, %s", clock_text));
+
+    // Clear of flag A directly followed by a clear of flag B: the second is
+    // dropped with not_ready, and only A is cleared
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(1))));
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b0)
+      fail($sformatf("clear of lane 1 with no handshake busy: reply %h", result[47:0]));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b1)
+      fail($sformatf("clear of lane %0d in the next ring cycle has not_ready clear: reply %h",
+                     LANES - 1, result[47:0]));
+    flags_expected[1] = 1'b0;
+    wait_handshake();
+    check_counters({"clear right behind a clear, ", clock_text});
+    if (flags_value !== lane_bit(LANES - 1))
+      fail($sformatf("ERROR_FLAGS %b after back-to-back clears, expected %b, %s",
+                     flags_value, lane_bit(LANES - 1), clock_text));
+
+    // Snapshot directly followed by a clear: the clear is dropped
+    ring_queue.push_back(ring_word(5'd0, COMMAND_SNAPSHOT, 6'd0, 32'd0));
+    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b0)
+      fail($sformatf("snapshot with no handshake busy: reply %h", result[47:0]));
+    ring_collect(result);
+    if (!result[48] || result[32] !== 1'b1)
+      fail($sformatf("clear right behind a snapshot has not_ready clear: reply %h", result[47:0]));
+    wait_handshake();
+    read_held(ADDRESS_ERROR_FLAGS, data);
+    if (data[LANES-1:0] !== lane_bit(LANES - 1))
+      fail($sformatf("ERROR_FLAGS %b after a clear dropped behind a snapshot, expected %b, %s",
+                     data[LANES-1:0], lane_bit(LANES - 1), clock_text));
+    check_counters({"clear right behind a snapshot, ", clock_text});
+
+    // The dropped clear sent again once STATUS shows no handshake
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0)
+      fail($sformatf("STATUS %h: handshake busy before the clear is sent again", status));
+    write_register(ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1)), not_ready);
+    if (not_ready !== 1'b0)
+      fail("clear sent again with no handshake busy has not_ready set");
+    flags_expected = '0;
+    wait_handshake();
+    check_counters({"clear sent again, ", clock_text});
+    if (flags_value !== '0)
+      fail($sformatf("ERROR_FLAGS %b after the clear was sent again", flags_value));
+
+    set_core_period(period_ns);
+    wait_core(2);
+  endtask
+
   // Register ring: registers, hop rules, snapshot, flags and allocation
   task automatic run_ring();
     logic [31:0] data;
@@ -2471,56 +2558,10 @@ module edec_tb;
     wait_handshake();
     check_counters("clear of all flags");
 
-    // Clear of flag A directly followed by a clear of flag B: the second is
-    // dropped with not_ready, and only A is cleared
-    set_error_flags();
-    check_counters("errors again");
-    if (flags_value !== error_lanes)
-      fail($sformatf("ERROR_FLAGS %b after errors on lanes 1 and %0d", flags_value, LANES - 1));
-    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(1))));
-    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
-    ring_collect(result);
-    if (!result[48] || result[32] !== 1'b0)
-      fail($sformatf("clear of lane 1 with no handshake busy: reply %h", result[47:0]));
-    ring_collect(result);
-    if (!result[48] || result[32] !== 1'b1)
-      fail($sformatf("clear of lane %0d in the next ring cycle has not_ready clear: reply %h",
-                     LANES - 1, result[47:0]));
-    flags_expected[1] = 1'b0;
-    wait_handshake();
-    check_counters("clear right behind a clear");
-    if (flags_value !== lane_bit(LANES - 1))
-      fail($sformatf("ERROR_FLAGS %b after back-to-back clears, expected %b", flags_value,
-                     lane_bit(LANES - 1)));
-
-    // Snapshot directly followed by a clear: the clear is dropped
-    ring_queue.push_back(ring_word(5'd0, COMMAND_SNAPSHOT, 6'd0, 32'd0));
-    ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1))));
-    ring_collect(result);
-    if (!result[48] || result[32] !== 1'b0)
-      fail($sformatf("snapshot with no handshake busy: reply %h", result[47:0]));
-    ring_collect(result);
-    if (!result[48] || result[32] !== 1'b1)
-      fail($sformatf("clear right behind a snapshot has not_ready clear: reply %h", result[47:0]));
-    wait_handshake();
-    read_held(ADDRESS_ERROR_FLAGS, data);
-    if (data[LANES-1:0] !== lane_bit(LANES - 1))
-      fail($sformatf("ERROR_FLAGS %b after a clear dropped behind a snapshot, expected %b",
-                     data[LANES-1:0], lane_bit(LANES - 1)));
-    check_counters("clear right behind a snapshot");
-
-    // The dropped clear sent again once STATUS shows no handshake
-    read_status(status);
-    if (status[STATUS_BUSY] !== 1'b0)
-      fail($sformatf("STATUS %h: handshake busy before the clear is sent again", status));
-    write_register(ADDRESS_ERROR_FLAGS, 32'(lane_bit(LANES - 1)), not_ready);
-    if (not_ready !== 1'b0)
-      fail("clear sent again with no handshake busy has not_ready set");
-    flags_expected = '0;
-    wait_handshake();
-    check_counters("clear sent again");
-    if (flags_value !== '0)
-      fail($sformatf("ERROR_FLAGS %b after the clear was sent again", flags_value));
+    // Clears behind commands at the run's core clock, then at 5 ns, slower
+    // than the ring clock
+    clears_behind_commands(period_ns);
+    clears_behind_commands(5.0);
 
     // Busy counters stand still while idle
     for (int k = 0; k < LANES; k++)
@@ -2863,9 +2904,7 @@ module edec_tb;
     trace_beats = $test$plusargs("trace_beats");
     if (!$value$plusargs("limit=%d", run_limit_cycles))
       run_limit_cycles = 400000;
-    core_high_ps   = int'(period_ns * 1000.0) / 2;
-    core_low_ps    = int'(period_ns * 1000.0) - core_high_ps;
-    core_period_ns = (core_high_ps + core_low_ps) / 1000.0;
+    set_core_period(period_ns);
     feed_random    = random_seed(seed, 1);
     sink_random[0] = random_seed(seed, 2);
     sink_random[1] = random_seed(seed, 3);
