@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/pictures.mk
+include flow/views.mk
 include flow/revb.mk
 include scripts/checks.mk
 
@@ -36,6 +37,7 @@ help:
 	@echo "make early         sign-off's early checks on the placed layout"
 	@echo "make final         layout through GDS"
 	@echo "make checks        the project's own checks on the final layout"
+	@echo "make views         hand-off views of both revisions into build/views"
 	@echo "make revb-final    revision B through GDS, from revision A's scan netlist"
 	@echo "make revb-checks   the own checks on revision B"
 	@echo "make pin-compare   revision B's pins against revision A's"

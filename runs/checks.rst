@@ -55,3 +55,53 @@ Testbench                              Fifteen faults planted in a behavioural
                                        a hop count not decremented and more);
                                        each caught by its run
 =====================================  =========================================
+
+Hand-off Views
+==============
+
+The two checks that ``make views`` runs on the views were seen to fail on
+the bad inputs below. The SDC inputs are copies of mode func's SDC of run
+V1, each with one fault, read with the netlist and SPEF of revision A's
+views (layout F6). The pin inputs are copies of revision A's LEF of run
+V1, written by the check's self-test (make target
+``views-pins-selftest``), since revision B's LEF did not exist when the
+check was written.
+
+=====================================  =========================================
+Check                                  Bad input and result
+=====================================  =========================================
+Written SDC read alone, unknown        One more ``set_input_delay`` on
+port (``flow/views_sdc_check.tcl``)    ``s_axis_tdata[256]``, which does not
+                                       exist; SDCCHECK FAIL on the timer's
+                                       "port not found" warning, in the layout
+                                       tool's timer and in OpenSTA
+Written SDC read alone, sourced        A ``source`` line for the sign-off
+file                                   installation's SDC helper; SDCCHECK
+                                       FAIL, "not plain SDC: invalid command
+                                       name source", in both timers
+Written SDC read alone, missing        ``ring_clk``'s ``create_clock``,
+clock                                  uncertainty and propagation lines taken
+                                       out; SDCCHECK FAIL on 400 "clock
+                                       ring_clk not found" warnings, in the
+                                       layout tool's timer (not run in
+                                       OpenSTA)
+Pins of revision B against A           Revision A's LEF against itself passes.
+(``scripts/compare_lef_pins.py``)      Copies with ``s_axis_tdata[0]`` moved
+                                       up by 0.288 um, ``core_clk`` moved east
+                                       by 0.288 um and the outline narrowed
+                                       by 0.216 um each fail (3 of 3 caught),
+                                       and the copy with ``core_clk`` moved,
+                                       given as revision B, fails with exit 1
+=====================================  =========================================
+
+The unchanged SDC of mode func passed in the layout tool's timer with the
+worst setup slack of its writing session (23.267 ps at SS, difference
+0.000 ps). OpenSTA gave 28.486 ps on the same files. It gave the same
+28.486 ps with the mode's own constraints, which source the sign-off
+helper, so the written SDC is faithful in both timers, and the 5.2 ps are
+a difference between the timers. The OpenSTA check therefore has a bound
+of 10 ps, and only the check in the layout tool's timer is held to 3 ps.
+
+On the views of run V1 the pin comparison passed on revision B's LEF of
+layout RB2, with a strip of 25.920 um and 259 west, 427 east and 153 north
+pins compared.

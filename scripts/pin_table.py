@@ -1,0 +1,235 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pin_table.py    Pin tables of the integration notes from LEF
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from compare_lef_pins import GRID, Abstract  # noqa: E402
+
+BEGIN = ".. BEGIN generated pin tables"
+END = ".. END generated pin tables"
+BUS = re.compile(r"^(.*)\[(\d+)\]$")
+EDGES = ("west", "east", "north", "south")
+REVISIONS = {"edec": "A", "edec_revb": "B"}
+
+# Scan inputs and outputs lie in pairs, so they share a row.
+GROUPS = {"scan_in": "scan", "scan_out": "scan"}
+
+
+def microns(value):
+    return f"{value / GRID:.3f}"
+
+
+def split_name(name):
+    match = BUS.match(name)
+    return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def bits(indices):
+    """Bit ranges in the order met, such as [127:0] or [3:0], [8]."""
+    ranges = []
+    for index in sorted(indices):
+        if ranges and index == ranges[-1][1] + 1:
+            ranges[-1][1] = index
+        else:
+            ranges.append([index, index])
+    return ", ".join(f"[{high}:{low}]" if high != low else f"[{low}]" for low, high in reversed(ranges))
+
+
+def centre(shapes, edge):
+    _, x0, y0, x1, y1 = shapes[0]
+    return (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+
+
+def edge_rows(abstract):
+    """Rows of consecutive pins of one bus along each edge."""
+    pins = abstract.signal_pins()
+    by_edge = {edge: [] for edge in EDGES}
+    for name, shapes in pins.items():
+        edge = abstract.edge(shapes)
+        if edge is None:
+            raise ValueError(f"{abstract.path}: pin {name} lies on no single edge")
+        by_edge[edge].append((centre(shapes, edge), name, sorted({s[0] for s in shapes})))
+
+    rows = []
+    for edge in EDGES:
+        run = None
+        for position, name, layers in sorted(by_edge[edge]):
+            base, index = split_name(name)
+            group = GROUPS.get(base, base)
+            if run is None or run["group"] != group or run["layers"] != layers:
+                run = {"edge": edge, "group": group, "layers": layers, "ports": {}, "first": position,
+                       "last": position, "count": 0}
+                rows.append(run)
+            run["ports"].setdefault(base, []).append(index)
+            run["last"] = position
+            run["count"] += 1
+    return rows
+
+
+def port_label(ports):
+    labels = []
+    for base, indices in ports.items():
+        labels.append(base + bits(indices) if None not in indices else base)
+    return ", ".join(labels)
+
+
+def shape_sizes(abstract):
+    sizes = {}
+    for name, shapes in abstract.signal_pins().items():
+        edge = abstract.edge(shapes)
+        for layer, x0, y0, x1, y1 in shapes:
+            along, depth = (y1 - y0, x1 - x0) if edge in ("west", "east") else (x1 - x0, y1 - y0)
+            sizes.setdefault((layer, along, depth), 0)
+            sizes[(layer, along, depth)] += 1
+    return sizes
+
+
+def supply_rows(abstract):
+    rows = []
+    for name, shapes in sorted(abstract.supply_pins().items()):
+        for layer in sorted({s[0] for s in shapes}):
+            rects = [s for s in shapes if s[0] == layer]
+            vertical = all(y1 - y0 > x1 - x0 for _, x0, y0, x1, y1 in rects)
+            widths = sorted({(x1 - x0) if vertical else (y1 - y0) for _, x0, y0, x1, y1 in rects})
+            centres = sorted({(x0 + x1) / 2 if vertical else (y0 + y1) / 2 for _, x0, y0, x1, y1 in rects})
+            steps = sorted({round(b - a) for a, b in zip(centres, centres[1:])})
+            rows.append((name, abstract.uses[name].lower(), layer, "vertical" if vertical else "horizontal",
+                         len(centres), "/".join(microns(w) for w in widths),
+                         microns(centres[0]) if centres else "",
+                         "/".join(microns(s) for s in steps) if steps else ""))
+    return rows
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(c).ljust(w) for c, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def render(levels, run):
+    revisions = [(REVISIONS.get(level, level), level, abstract) for level, abstract in levels]
+    first = revisions[0][2]
+    lines = [BEGIN,
+             f".. Written by scripts/pin_table.py (make pin-table) from {', '.join(a.path for _, _, a in revisions)}.",
+             ".. Edit the script, not these lines.", ""]
+    names = " and ".join(f"revision {r}" for r, _, _ in revisions)
+    lines += [f"The tables of this section are generated by ``scripts/pin_table.py`` from the abstract LEF "
+              f"of {names}, written by run {run}. Positions are in um from the south-west corner of the die.",
+              ""]
+
+    # Signal pins
+    rows_by_revision = [edge_rows(a) for _, _, a in revisions]
+    same = all(same_positions(rows_by_revision[0], rows) for rows in rows_by_revision[1:])
+    sizes = {}
+    for (layer, along, depth), count in sorted(shape_sizes(first).items()):
+        sizes.setdefault((along, depth), []).append(f"{layer} ({count} pins)")
+    size_text = "; ".join(f"{microns(along)} um along and {microns(depth)} um into the edge on "
+                          f"{' and '.join(layers)}" for (along, depth), layers in sizes.items())
+    edges = [f"x = 0 on the west edge, x = {microns(first.width)} on the east edge"]
+    edges += [f"y = {microns(a.height)} on the north edge of revision {r}" for r, _, a in revisions]
+    sentence = (f"The signal pins of each edge are listed below in their order along the edge, south to "
+                f"north or west to east. Each row is a run of neighbouring pins, and From and To give the "
+                f"centres of its first and last pin along the edge. The pins lie at {', '.join(edges)}. "
+                f"Each pin is a rectangle of {size_text}.")
+    if len(revisions) > 1:
+        sentence += (" Every position along the edge is the same in both revisions." if same
+                     else " Positions differ between the revisions, as the columns show.")
+    lines += [sentence, ""]
+
+    header = ["Edge", "Ports", "Pins", "Layer"]
+    if same:
+        header += ["From (um)", "To (um)"]
+    else:
+        for r, _, _ in revisions:
+            header += [f"From, {r} (um)", f"To, {r} (um)"]
+    rows = []
+    for index, row in enumerate(rows_by_revision[0]):
+        cells = [row["edge"].capitalize(), port_label(row["ports"]), row["count"], ", ".join(row["layers"])]
+        for rows_of in (rows_by_revision[:1] if same else rows_by_revision):
+            other = rows_of[index] if index < len(rows_of) else None
+            cells += [microns(other["first"]), microns(other["last"])] if other else ["", ""]
+        rows.append(cells)
+    counts = {edge: sum(r["count"] for r in rows_by_revision[0] if r["edge"] == edge) for edge in EDGES}
+    lines += table(header, rows) + [""]
+    lines += [f"In all, {counts['west']} pins are on the west edge, {counts['east']} on the east edge, "
+              f"{counts['north']} on the north edge and {counts['south']} on the south edge.", ""]
+
+    # Supply pins
+    lines += ["The supply pins are the straps listed below. Position is the centre of the first strap "
+              "and Pitch the spacing of the straps.", ""]
+    header = ("Revision", "Pin", "Use", "Layer", "Direction", "Straps", "Width (um)", "Position (um)",
+              "Pitch (um)")
+    rows = [(r,) + row for r, _, abstract in revisions for row in supply_rows(abstract)]
+    missing = [r for r, _, abstract in revisions if not abstract.supply_pins()]
+    if missing:
+        raise ValueError(f"revision {', '.join(missing)} has no supply pin in its LEF")
+    lines += table(header, rows) + [""]
+    lines.append(END)
+    return lines
+
+
+def wrap(line):
+    """Prose lines wrapped at 76 columns; comments and tables kept whole."""
+    if line.startswith("..") or line.startswith("=") or "  " in line or len(line) <= 76:
+        return line
+    joined = line.replace(" = ", "\0=\0")
+    return textwrap.fill(joined, width=76, break_on_hyphens=False).replace("\0", " ")
+
+
+def same_positions(rows_a, rows_b):
+    if len(rows_a) != len(rows_b):
+        return False
+    return all(a["ports"] == b["ports"] and a["first"] == b["first"] and a["last"] == b["last"]
+               for a, b in zip(rows_a, rows_b))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Outline, pin and supply tables of the integration notes")
+    parser.add_argument("--lef", action="append", required=True, metavar="LEVEL=FILE",
+                        help="abstract LEF of one level, revision A first")
+    parser.add_argument("--run", required=True, help="name of the views run that wrote the LEF files")
+    parser.add_argument("--doc", help="document whose generated section is replaced; else print")
+    args = parser.parse_args()
+
+    try:
+        levels = []
+        for item in args.lef:
+            level, equals, path = item.partition("=")
+            if not equals:
+                parser.error(f"--lef {item}: give LEVEL=FILE")
+            levels.append((level, Abstract(path)))
+        lines = render(levels, args.run)
+    except (OSError, ValueError) as error:
+        print(f"pin_table.py: {error}", file=sys.stderr)
+        return 1
+
+    text = "\n".join(wrap(line) for line in lines) + "\n"
+    if not args.doc:
+        sys.stdout.write(text)
+        return 0
+    with open(args.doc) as stream:
+        document = stream.read()
+    start = document.find(BEGIN)
+    end = document.find(END)
+    if start < 0 or end < start:
+        print(f"pin_table.py: {args.doc} has no section between '{BEGIN}' and '{END}'", file=sys.stderr)
+        return 1
+    document = document[:start] + text + document[end + len(END) + 1:]
+    with open(args.doc, "w") as stream:
+        stream.write(document)
+    print(f"pin_table.py: {args.doc} updated from {', '.join(a.path for _, a in levels)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
