@@ -33,3 +33,6 @@ F6,2af4e2a,final,3,76656,23.3,0,6.3,2,0,62734.1,repair keeps the netlist's logic
 RB2,2af4e2a,final,3,78310,45.1,0,2.6,2,0,55632.1,revision B from F6's scan netlist: core 273.996 x 203.040 um (94 rows at 56% of F6's recorded cell area); skew 30.6 ps; frozen logic and pin order pass; 259 west and 427 east pins in place and 153 north pins moved down 25.92 um
 T1,8a11d93,bench,3,,,,,,,,mixed run with the lane cycle account: window 13427 cycles; 716.6 measured; best schedule 746.9
 K1,8a11d93,bench,3,,,,,,,,ring run with a 5 ns core-clock step: the ring-node mutant that loads a dropped clear's mask fails it; the unchanged RTL passes 12 of 12; coverage 99.7% and 99.1%; mutants 93.3% and 80%
+SQ1,2af4e2a,sign-off --only,3,76656,38.4,0,4.2,,,62734.1,F6: slack 42 of 42, electrical, placement, macros, grid and routing pass
+SQ2,2af4e2a,sign-off --only,3,78310,56.0,0,9.3,,,55632.1,RB2: frozen (logic, pin order), slack 42 of 42, electrical, placement, macros, grid and routing pass
+V1,f4ea116,views,3,,,,,,,,hand-off views of F6 and RB2 (make views): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of func and shift written by the timer and read alone again; LEF pins of RB2 against F6 pass
