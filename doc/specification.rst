@@ -637,12 +637,14 @@ Utilization is the scan-inserted netlist's cell area plus the macro area,
 over the core area. It is 50% in revision A. Revision B keeps the width and
 takes the same netlist to 56%, and the neighbour above takes the strip that
 is freed along the north edge. The core height is rounded to a multiple of
-2.16 um and the width to the 0.054 um site. The sizes of revision B are
-derived before that rounding.
+2.16 um and the width to the 0.054 um site. Revision B takes the cell
+area and core width that revision A's floorplan records, and its core
+height is rounded to the nearest row, because the next row up would make
+its die larger than the specification's goal of 57,950 um2.
 
 The main sizes are listed below beside the plan's four-lane estimate. The
-three-lane column holds the floorplan of the frozen RTL (run F5, commit
-811caa8) for revision A and the sizes derived from it for revision B.
+three-lane column holds the floorplan of the frozen RTL (runs F5 and F6)
+for revision A and that of layout RB2 for revision B.
 
 ====================  ==================================  =================  ====================
 Size                  Derivation at three lanes           Plan, four lanes   Three lanes
@@ -656,15 +658,16 @@ Core, A               Both areas over 0.50, 1.2 times     295.0 x 245.8 um   273
 Die, A                Core and 2.16 um on every side      299.3 x 250.1 um   278.316 x 233.280 um
 Utilization, A        Both areas over the core area       50%                49.9%
 Width over height, A  Core width over core height         1.2                1.197
-Core height, B        (10,308.5 + 20,971.4) / 0.56 /      219.5 um           203.9 um
-                      273.996
-Die, B                Core and 2.16 um on every side      299.3 x 223.8 um   278.316 x 208.2 um
-Strip taken in B      228.96 - 203.9                      26.3 um            25.1 um
+Core height, B        (10,308.5 + 20,971.4) / 0.56 /      219.5 um           203.86 um, built as
+                      273.996, to the nearest row                            94 rows, 203.040 um
+Die, B                Core and 2.16 um on every side      299.3 x 223.8 um   278.316 x 207.360 um
+Utilization, B        Both areas over the core area       56%                56.2%
+Strip taken in B      233.280 - 207.360                   26.3 um            25.920 um
 Lane corridor         15 um, widened to the 0.432 um      16.3 um available  15.248 um
                       grid of the SRAMs
 West and east strips  Rest of the width, centred          15 um or more      38.9 and 38.6 um
 Middle band, A        228.96 - 2 x 84.0                   77.8 um            61.0 um
-Middle band, B        203.9 - 2 x 84.0                    51.5 um            35.9 um
+Middle band, B        203.04 - 2 x 84.0                   51.5 um            35.04 um
 ====================  ==================================  =================  ====================
 
 9.2 Placement
@@ -691,12 +694,13 @@ rows narrower than 14 um beside a macro get no taps. The pin windows, which
 keep the west and east pins clear of the strip taken in revision B, are
 given in the Carbondale-EDEC Integration Notes, section 2.
 
-Each SRAM edge carries up to 523 pins, so the corridor width is to be set
-from a global-route congestion map. Run P2 has only an estimate made during
-placement, which overflows by 33 tracks on 60 gcell edges in the middle band near the
-north row, on the drain's nets. No global route has judged it yet. In the
-same run the lane logic gathers in the middle band and leaves the south
-corridors mostly empty.
+Each SRAM edge carries up to 523 pins, so the corridor width is set from
+the global-route congestion map. At global route, revision A (layout F6)
+overflows by 2 tracks on one gcell edge and revision B (layout RB2) by 2
+tracks on two, near the lower left corner of lane 2's output buffer, and
+both route with no violation. The narrower middle band of revision B runs near capacity
+along its whole length. The corridors and the router's layer reserves are
+the same in both revisions.
 
 9.3 Clock tree
 --------------
