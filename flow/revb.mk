@@ -70,11 +70,16 @@ revb-check-%:
 # ============================================================================
 # West and east pins stay where revision A has them; north pins keep their
 # x and order and move down with the edge.
-PIN_COMPARE = python3 scripts/compare_pins.py --reference $(REVA_RESULTS)/6_final.def \
-                --revised $(REVB_RESULTS)/6_final.def
+# The pins are placed with the floorplan, so CI compares the placed DEFs
+# (PIN_STAGE=placed).
+PIN_STAGE ?= final
+pin_def    = $(if $(filter placed,$(PIN_STAGE)),$(1)/edec_placed.def,$(1)/results/asap7/edec/base/6_final.def)
+
+PIN_COMPARE = python3 scripts/compare_pins.py --reference $(call pin_def,$(REVA_BUILD)) \
+                --revised $(call pin_def,$(REVB_BUILD))
 
 pin-compare:
 	$(PIN_COMPARE)
 
 pin-compare-selftest:
-	$(PIN_COMPARE) --self-test build/pin_compare_selftest
+	$(PIN_COMPARE) --self-test $(REVB_BUILD)/pin_compare_selftest

@@ -42,6 +42,12 @@ step "check self-test"    make layout-check-selftest
 step "equivalence"        make equiv
 step "early sign-off"     make early
 
+# Revision B through global placement, from revision A's scan netlist
+step "revision B placement"  make revb-place
+step "revision B floorplan"  make revb-layout-check
+step "pin comparison"        make pin-compare PIN_STAGE=placed
+step "pin self-test"         make pin-compare-selftest PIN_STAGE=placed
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
