@@ -870,8 +870,12 @@ edec_revb   B         Revision A's scan-inserted netlist, unchanged, with a
 
 Each level is signed off when one full run from a clean checkout gives
 SIGNOFF PASS and the project's own checks pass. The limits of revision A
-are in ``signoff/edec.limits.toml``. Those of revision B join at RTL
-freeze, with the outline.
+are in ``signoff/edec.limits.toml`` and those of revision B in
+``signoff/edec_revb.limits.toml``. Both hold the outline of RTL freeze as
+goals: revision A's die at most 65,000 um2 and 1.15 to 1.25 times as wide
+as it is tall, and revision B's die at most 57,950 um2. ``make signoff``
+builds both revisions, runs both levels and every own check, and ends with
+a summary line for each.
 
 13.2 Limits checked by the sign-off command
 -------------------------------------------
