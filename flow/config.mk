@@ -73,6 +73,10 @@ export MACRO_ROWS_HALO_X     = $(SRAM_PIN_KEEPOUT)
 export MACRO_ROWS_HALO_Y     = 1
 export PDN_TCL               = $(FLOW_SETTINGS_DIR)/pdn.tcl
 
+# Pitch of each supply's M8 straps, which carry the bumps' current across
+# to the sparse M7 straps
+export PDN_M8_PITCH          ?= 25.0
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 6.0
+set m8_pitch $::env(PDN_M8_PITCH)
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing [expr {$m8_pitch / 2 - 1.6}] \
+  -pitch $m8_pitch -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 6.0
 
 # Vias above M6 take explicit cut pitches, as the default arrays break the

@@ -19,8 +19,14 @@ REVB_NETLIST     = $(REVA_BUILD)/edec_scan.v
 REVB_OUTLINE     = $(REVA_RESULTS)/edec_outline.txt
 REVB_UTILIZATION = 0.56
 
+# The same power is drawn from 11% less area, and the shorter die holds
+# only three rows of bumps of one of the supplies, so the M8 straps, which
+# no signal uses, stand twice as dense (static drop on VDD 2.09% with
+# revision A's grid, run SO4).
+REVB_M8_PITCH    = 12.5
+
 REVB_SETTINGS    = FLOORPLAN_UTILIZATION=$(REVB_UTILIZATION) FLOORPLAN_REFERENCE=$(REVB_OUTLINE) \
-                   POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL=
+                   POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL= PDN_M8_PITCH=$(REVB_M8_PITCH)
 
 REVB_MAKE        = $(MAKE) --no-print-directory LAYOUT_BUILD=$(REVB_BUILD) \
                      LAYOUT_NETLIST=$(REVB_NETLIST) LAYOUT_SETTINGS="$(REVB_SETTINGS)"
