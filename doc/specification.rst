@@ -745,7 +745,27 @@ each rail lie on a 50 um pitch, and each bump is a row of points across a
 16 um pad on the M9 straps. A single point per bump concentrates the
 current and overstates the drop. The core of revision A holds about
 273.456 x 226.8 / 50\ :sup:`2` = 25 bumps of each rail, and that of
-revision B about 22.
+revision B about 22. With the array centred on the die, revision A's
+model has 30 VDD and 24 VSS bumps, and revision B's 18 VDD and 24 VSS
+bumps, because its 207.36 um die holds only three rows of VDD bumps.
+
+The straps of each rail are listed below. They are the same in both
+revisions except on M8, where revision B's straps stand twice as dense.
+With revision A's grid, revision B's VDD dropped 2.09% (run SO4), worst in
+the corridors between the south SRAMs, where revision A drops 1.72%. The
+denser M8 halves the run of the sparse M7 straps between two M8 crossings
+and takes no routing track, since no signal uses M8. Revision B's VDD then
+drops 1.78% (12.5 mV, layout RB3, run SO5).
+
+=====  ============  ==============  ===============
+Layer  Width (um)    Pitch, A (um)   Pitch, B (um)
+=====  ============  ==============  ===============
+M5     0.12          5.4             5.4
+M6     0.288         5.4             5.4
+M7     0.544         21.6            21.6
+M8     1.6           25.0            12.5
+M9     1.6           25.0            25.0
+=====  ============  ==============  ===============
 
 11 Timing Budgets
 =================

@@ -73,3 +73,28 @@ The 30 ps of setup slack that F6 gives up is the price of keeping the
 netlist's logic through repair, which revision B's frozen logic needs
 (``runs/F6_RB2_revisions.rst``). Every other figure lies within a few
 percent of SO3's.
+
+4 DRC with Further Seeds
+========================
+
+The DRC check draws a sample of the die's windows, and ``--seed`` draws
+others. It was run again alone on each level with seeds 2 and 3
+(``signoff run ... --only drc --seed N``, runs D2 and D3), on the same
+layouts F6 and RB2, and ``scripts/drc_windows.py`` counted the windows
+that the three draws cover together. Its output is listed below.
+
+.. code-block:: text
+
+   edec, seed 1 (SO4): 135 of 672 windows, 135 not drawn by the runs before it
+   edec, seed 2 (D2):  135 of 672 windows, 76 not drawn by the runs before it
+   edec, seed 3 (D3):  135 of 672 windows, 48 not drawn by the runs before it
+   WINDOWS PASS: 259 of 672 windows drawn over 3 runs
+   edec_revb, seed 1 (SO4): 118 of 588 windows, 118 not drawn by the runs before it
+   edec_revb, seed 2 (D2):  118 of 588 windows, 66 not drawn by the runs before it
+   edec_revb, seed 3 (D3):  118 of 588 windows, 49 not drawn by the runs before it
+   WINDOWS PASS: 233 of 588 windows drawn over 3 runs
+
+Every draw was clean. Revision A's windows cover 38.5% of its die and
+revision B's 39.6% of RB2's. Revision B's seeds 2 and 3 ran on RB2, before
+its M8 straps were doubled, so on RB3 only the first draw of run SO5 has
+been judged.

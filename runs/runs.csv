@@ -38,4 +38,7 @@ SQ2,2af4e2a,sign-off --only,3,78310,56.0,0,9.3,,,55632.1,RB2: frozen (logic, pin
 V1,f4ea116,views,3,,,,,,,,hand-off views of F6 and RB2 (make views): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of func and shift written by the timer and read alone again; LEF pins of RB2 against F6 pass
 SO4,fcf596e,sign-off,3,76656,38.4,0,4.2,,0,62734.1,make signoff from a clean checkout: edec SIGNOFF PASS (28 passed) on F6; own checks pass but mixed throughput (pending); recorded in runs/signoff.csv
 SO4B,fcf596e,sign-off,3,78310,56.0,0,9.3,,0,55632.1,same run: edec_revb SIGNOFF FAIL on ir (VDD 2.09%; 28 passed) on RB2; own checks and pin comparison pass
-RB3,a797ee5,final,3,78527,45.6,0,9.3,2,0,55632.1,revision B with M8 straps at 12.5 um; skew 29.6 ps
+RB3,a797ee5,final,3,78527,45.6,0,9.3,2,0,55632.1,revision B with M8 straps at 12.5 um; skew 29.6 ps; own checks pass (placed 57.4%, skew 31.4 ps at FF, SLVT 4.15%, idle 12.7%, four-state, scan, pins)
+V2,05bc61c,views,3,,,,,,,,hand-off views of F6 and RB3 (make views): SDC read alone again in both timers, LEF pins of RB3 against F6 pass; insertion delay of each corner
+D2,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 2 on F6 (135 of 672 windows) and RB2 (118 of 588): clean
+D3,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 3 on F6 and RB2: clean; with SO4 259 of 672 windows of F6 and 233 of 588 of RB2 drawn
