@@ -141,3 +141,49 @@ were left as in revision A.
 
 The whole sign-off of both levels, DRC, LVS, power and IR drop are
 judged in the sign-off run of the two layouts, not in SQ1 and SQ2.
+
+6 Revision B's Grid (RB3)
+=========================
+
+Run SO4 found a static drop of 2.09% on RB2's VDD, against 2%, in lane 1's
+south corridor (runs/SO4_clean_signoff.rst). Layout RB3 is RB2's flow
+with the M8 straps at a 12.5 um pitch in place of 25 um, which halves the
+run of the sparse M7 straps between two M8 crossings and takes no
+routing track. The whole sign-off run SO5 on RB3 (commit a797ee5) gave
+SIGNOFF PASS with 29 checks passed. The figures are compared below.
+
+==========================  =============  =============
+Figure                      RB2 (SO4)      RB3 (SO5)
+==========================  =============  =============
+Static drop, VDD            2.09%, 14.7    1.78%, 12.5
+                            mV             mV
+Setup slack at SS           +56.0 ps       +51.7 ps
+Hold slack at FF            +9.3 ps        +9.3 ps
+Clock skew                  34.7 ps        30.7 ps
+Power                       84.2 mW        84.0 mW
+Cells                       78,310         78,527
+==========================  =============  =============
+
+The worst paths of SO5 are listed below.
+
+=====  =====  ======  ==========================================  ==========================================  =======  ==================================
+Mode   Check  Corner  Start                                       End                                         Slack    Largest stage
+=====  =====  ======  ==========================================  ==========================================  =======  ==================================
+func   setup  SS      ring_node.event_lit_count[0]                ring_node.counter[63]                       51.7     clock to QN of the start, 107 ps
+func   setup  SS      ring_node.event_seq_count[26]               ring_node.counter[415]                      53.3     clock to QN of the start, 101 ps
+func   setup  SS      ring_node.counter[224]                      ring_node.counter[255]                      54.3     clock to QN of the start, 86 ps
+func   hold   FF      ring_node.core_reset_sync.stage             ring_node.ring_out_data[34]                 9.3      clock to QN of the start, 27 ps
+func   hold   FF      ...literal_packer.assembly_q[374]           ...literal_packer.assembly_q[600]           9.5      clock to QN of the start, 37 ps
+func   hold   FF      ...literal_packer.assembly_q[863]           ...literal_packer.assembly_q[607]           9.6      clock to QN of the start, 36 ps
+shift  setup  SS      core_rst_n                                  lane[2]...sequence_reader.window_q[61]      154.5    AO32x1 of the reset gating, 74 ps
+shift  setup  SS      core_rst_n                                  lane[2]...sequence_reader.window_q[50]      158.5    AND2x2 of the reset gating, 80 ps
+shift  setup  SS      core_rst_n                                  lane[2]...sequence_reader.window_q[52]      160.6    AND2x2 of the reset gating, 80 ps
+shift  hold   FF      ring_node.core_reset_sync.stage             ring_node.ring_out_data[34]                 9.3      ring clock root buffer, 27 ps
+shift  hold   FF      ...literal_packer.assembly_q[374]           ...literal_packer.assembly_q[600]           9.5      clock to QN of the start, 37 ps
+shift  hold   FF      ...literal_packer.assembly_q[863]           ...literal_packer.assembly_q[607]           9.6      clock to QN of the start, 36 ps
+=====  =====  ======  ==========================================  ==========================================  =======  ==================================
+
+RB3 is built from the committed flow by ``make revb-final``, but SO5 ran
+in a working copy of commit a797ee5 on RB3 as built there, not as part of
+one ``make signoff`` from a clean checkout. The DRC draws of seeds 2 and 3
+were not repeated on RB3.

@@ -42,3 +42,4 @@ RB3,a797ee5,final,3,78527,45.6,0,9.3,2,0,55632.1,revision B with M8 straps at 12
 V2,05bc61c,views,3,,,,,,,,hand-off views of F6 and RB3 (make views): SDC read alone again in both timers, LEF pins of RB3 against F6 pass; insertion delay of each corner
 D2,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 2 on F6 (135 of 672 windows) and RB2 (118 of 588): clean
 D3,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 3 on F6 and RB2: clean; with SO4 259 of 672 windows of F6 and 233 of 588 of RB2 drawn
+SO5,a797ee5,sign-off,3,78527,51.7,0,9.3,,0,55632.1,edec_revb SIGNOFF PASS (29 passed) on RB3: VDD drop 1.78% (12.5 mV); recorded in runs/signoff.csv

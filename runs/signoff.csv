@@ -28,17 +28,17 @@ edec_revb,bench_idle_end_ns,54828.4
 edec_revb,bench_idle_start_ns,52050.9
 edec_revb,bench_lanes,3
 edec_revb,bench_symbols_per_kcycle,2596
-edec_revb,cell_area_um2,11363.7
+edec_revb,cell_area_um2,11367.2
 edec_revb,core_area_um2,55632.1
 edec_revb,die_area_um2,57711.6
 edec_revb,excepted_endpoints,32085
 edec_revb,exceptions,19
-edec_revb,hold_slack_ns,0.009259
+edec_revb,hold_slack_ns,0.009298
 edec_revb,max_delays_ns,1
 edec_revb,period_ns,1.111
-edec_revb,power_mw,84.2377
-edec_revb,setup_slack_ns,0.05595
+edec_revb,power_mw,83.9687
+edec_revb,setup_slack_ns,0.051674
 edec_revb,symbols_per_kcycle_per_lane,865.333
 edec_revb,synth_cells,64766
 edec_revb,timed_endpoints,59588
-edec_revb,wire_length_um,818900
+edec_revb,wire_length_um,817765

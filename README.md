@@ -8,87 +8,114 @@ returns literals and 40-bit sequence records in packet order on a 256-bit
 literal stream and a 128-bit sequence stream. A register-ring node on its
 own clock holds lane enables, error flags and counters. The block is
 implemented on ASAP7 at 0.9 GHz with nine SRAMs and about 65,000 cells
-(76,115 after layout).
+(76,656 after layout), in two revisions of one scan netlist: revision A
+(level `edec`, 278.316 x 233.280 um) and revision B (level `edec_revb`,
+278.316 x 207.360 um), which gives up a full-width strip along the north
+edge.
 
-![Routed layout of run F5: the nine SRAMs and the clock-tree wires](runs/F5_final.png)
+![Revision A, layout F6: standard cells coloured by unit, with the SRAMs and the pins](runs/F6_units.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. Runs are listed in
+The table gives each target of the specification against the figures of
+both revisions and the runs that made them. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
-something. The RTL is frozen at commit 8a11d93, and the figures come from
-its layout F5 (flow of commit 811caa8), the whole sign-off run SO3 on it
-(commit fbb3588, recorded in [runs/signoff.csv](runs/signoff.csv)), the
-bench runs B2 and the project's own checks on F5.
+something, and the sign-off figures of both levels are in
+[runs/signoff.csv](runs/signoff.csv). Revision A's figures come from run
+SO4, one `make signoff` from a clean checkout of commit fcf596e, which
+built both revisions to GDS and ran both sign-off levels and every own
+check ([runs/SO4_clean_signoff.rst](runs/SO4_clean_signoff.rst)). In SO4
+revision B failed only the static drop on VDD (2.09% on layout RB2);
+commit a797ee5 doubled its M8 supply straps, and revision B's figures come
+from layout RB3 and the whole sign-off run SO5 on it
+([runs/F6_RB2_revisions.rst](runs/F6_RB2_revisions.rst)). Excerpts of the
+reports are in [runs/signoff_SO4/](runs/signoff_SO4/) and
+[runs/signoff_SO5/](runs/signoff_SO5/).
 
-Level `edec` (revision A) passed the whole sign-off run SO3 with SIGNOFF
-PASS. The block is **not signed off** as a whole yet: the project's own
-throughput check fails on mixed page sizes (716 against 800), and revision
-B has no sign-off level. SO3 ran on the layout that `make final` built from
-the committed files of commit 811caa8; `make signoff` was not run in one go
-from a clean checkout for it.
+Level `edec` (revision A) passed the whole sign-off command with SIGNOFF
+PASS in SO4, and level `edec_revb` (revision B) in SO5. Every own check of
+both revisions passes except the throughput on mixed page sizes, which
+stands in [signoff/pending](signoff/pending), so the block is **not signed
+off on that item**. One `make signoff` from a clean checkout that gives
+SIGNOFF PASS on both levels together has not been run since commit
+a797ee5.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +68.3 ps | SO3 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +3.8 ps at FF | SO3 |
-| Skew of core_clk registers | 80 ps | 25.8 ps (own check 29.8 ps at FF over 13,581 flip-flops) | SO3, F5 |
-| Clock insertion delay | recorded | 394 ps at SS in mode shift, 365 ps in func | SO3 |
-| Clock-pin slew at TT | 60 ps | 35.4 ps | SO3 |
-| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | SO3 |
-| SLVT share of cells | 32% | 2.56% | own check on F5 |
-| Idle over full-load standard-cell power | 15% | 12.7% | own check on F5 |
-| Static IR drop per rail | 2% | 1.72% (12.0 mV) | SO3 |
-| Utilization at RTL freeze | 50% | 49.9% at the floorplan, 50.8% placed, 51.9% routed | F5, SO3 |
-| Utilization of revision B | 56% | 56.2% in a trial outline | RB1 |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows) | SO3 |
-| Sustained symbols per 1,000 cycles per lane | 800 | 865 | SO3 |
-| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open) | B2 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | SO3 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | SO3 |
-| Gate simulation of both netlists | every run passes | 24 of 24 | SO3 |
-| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops | own check on F5 |
-| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 76,115 placed | SO3 |
+| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | Run |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +38.4 ps | +51.7 ps | SO4, SO5 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps at FF | +9.3 ps at FF | SO4, SO5 |
+| Skew of core_clk registers | 80 ps | 22.9 ps (own check 24.4 ps) | 30.7 ps (own check 31.4 ps) | SO4, SO5 |
+| Clock insertion delay | recorded | 384 ps at SS in mode shift, 354 ps in func | 386 ps at SS in mode shift, 357 ps in func | SO4, SO5 |
+| Clock-pin slew at TT | 60 ps | 27.2 ps | 36.3 ps | SO4, SO5 |
+| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO4, SO5 |
+| Static IR drop per rail | 2% | 1.72% (12.0 mV) | 1.78% (12.5 mV); 2.09% on RB2 before the M8 change | SO4, SO5 |
+| Power on the sustained workload | recorded | 84.4 mW (62.5 mW in SRAMs) | 84.0 mW (62.6 mW in SRAMs) | SO4, SO5 |
+| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO4, SO5 |
+| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO4, RB3 |
+| Utilization | A 50%, B 56% | 49.9% at the floorplan, 50.8% placed, 51.9% routed | 56.2% at the floorplan, 57.4% placed, 58.5% routed | SO4, SO5 |
+| Revision B's logic and pin order | revision A's | - | frozen check passes | SO5 |
+| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | RB3, V2 |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows; 259 with seeds 2 and 3) | clean (DRC on 118 of 588 windows) | SO4, D2, D3, SO5 |
+| SLVT share of cells | 32% | 2.16% | 4.15% | SO4, RB3 |
+| Idle over full-load standard-cell power | 15% | 12.8% | 12.7% | SO4, RB3 |
+| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops | 23 chains, 13,643 flip-flops | SO4, RB3 |
+| Control outputs after reset | none unknown | none unknown | none unknown | SO4, RB3 |
+| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO4, SO5 |
+| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO4, SO5 |
+| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO4, T1 |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO4 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO4 |
+| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 76,656 placed | 78,527 placed | SO4, SO5 |
 
 ## Status
 
 Closed: the specification (doc/), the reference model and its cases, the
 RTL at three lanes with two pages in each output buffer, the self-checking
 testbench, constraints of modes func and shift, synthesis, the layout flow
-to GDS with 23 scan chains, SRAM clock buffers and hold repair with delay
-cells, the hand-off views of revision A (`make views`), the project's own
-checks (utilization, skew and insertion delay, SLVT share, idle power,
-four states, scan shift, mixed-page throughput), each seen to fail on a
-bad input ([runs/checks.rst](runs/checks.rst)), a recorded whole sign-off
-run, and CI with coverage.
+to GDS with 23 scan chains for both revisions, revision B laid out from
+revision A's scan netlist with its logic and pin order frozen, the
+hand-off views of both revisions with stand-alone SDC (`make views`, run
+V1), the integration notes, the project's own checks (utilization, skew and
+insertion delay, SLVT share, idle power, four states, scan shift, mixed-page
+throughput with its bound, pins of revision B against revision A), each
+seen to fail on a bad input ([runs/checks.rst](runs/checks.rst)), one
+a `make signoff` from a clean checkout (SO4), with revision B's drop
+closed afterwards (SO5), the DRC draws of two further seeds, and CI with
+coverage.
 
-Open, each with its figure in [signoff/pending](signoff/pending):
-the throughput on mixed page sizes (run `mixed`: 716 symbols per 1,000
-cycles and lane against 800, up from 519 once each output buffer held two
-pages; the serial page loads leave the rest). Six mutants survive and
-are listed with the tests tried in
-[runs/F1_function.rst](runs/F1_function.rst) and
-[runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). A ring node that
-took the clear mask of a dropped clear would pass the bench at 1.111 ns,
-because the core copies the flags within one ring cycle; the back-to-back
-clear test catches it only at a slower core clock. Revision B has a trial
-layout (run RB1: 56.2%, no router violation, west and east pins in place)
-but no sign-off level or limits yet.
+Open, with its figure in [signoff/pending](signoff/pending): the throughput
+on mixed page sizes. The bench run `mixed` gives 716 symbols per 1,000
+cycles and lane against 800. Its lane cycle account (run T1) shows that no
+schedule of its 12 pages can exceed 746.9 with the lane's memories as
+built, because a lane loads its next page only after it has decoded the
+current one and two lanes idle at the end behind a long page, so neither
+the distributor nor more output buffering can close it and the RTL stays
+frozen (Carbondale-EDEC Specification, section 4.4). The block is **not
+signed off on this item**. Six mutants survive and are answered with the
+tests tried in [runs/F1_function.rst](runs/F1_function.rst) and
+[runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). Release 1.0 (a
+`make signoff` from a clean checkout with the `--release` bars on both
+levels, and the tag) has not been made. Revision B's DRC draws of seeds 2
+and 3 ran on RB2, before its M8 change, and were not repeated on RB3.
 
 RTL freeze: the RTL is frozen at commit 8a11d93, and rtl/ has not changed
-since.
+since. The layout repair keeps the netlist's logic since commit df0d39c,
+which cost revision A 27 ps of setup slack at the end of the flow (layouts
+F5 and F6, [runs/F6_RB2_revisions.rst](runs/F6_RB2_revisions.rst)).
 
 ## Use
 
 `make ci` runs every check of a landing: the model tests, the case files,
 the bench with coverage and mutants through the sign-off command,
-synthesis, placement, the floorplan check and its self-test, equivalence of
-the placed netlist, and the early sign-off checks. `.ci/run` installs what
-it needs and calls `make ci`. `make signoff` builds the layout to GDS and
-runs the whole sign-off command and the project's own checks, and
-`make views` writes the hand-off views into build/views. `make help`
-lists the other targets.
+synthesis, placement of both revisions, the floorplan check and its
+self-test, the pin comparison of the two revisions and its self-test,
+equivalence of the placed netlist, and the early sign-off checks.
+`.ci/run` installs what it needs and calls `make ci`. `make signoff`
+builds both revisions to GDS, runs the whole sign-off command on both
+levels and every own check, and ends with a summary line for each; it
+takes about three hours on 15 cores. `make views` writes the hand-off
+views of both revisions into build/views. `make help` lists the other
+targets.
 
 The project needs the installed sign-off command `signoff`; only its
 SIGNOFF PASS counts as signed off. The design tools, their versions and
@@ -101,12 +128,12 @@ OpenROAD-flow-scripts runs the layout, and build/ holds every result.
 |---|---|
 | doc/ | Specification, interface description, design review, integration notes |
 | rtl/ | SystemVerilog of the block, one module a file |
-| tb/ | Testbench and simulation models of the SRAMs and the clock gate |
+| tb/ | Testbench, the lane cycle account, and simulation models of the SRAMs and the clock gate |
 | model/ | Reference model, page parser, own encoder and case generator |
 | tests/ | Generated case files of the bench, scan, four-state and power benches |
 | constraints/ | SDC of modes func and shift and of the layout flow |
-| flow/ | Layout settings and scripts, and the hand-off views |
+| flow/ | Layout settings and scripts of both revisions, views and pictures |
 | tools/ | Tool-specific scripts and make includes |
-| signoff/ | Sign-off configuration, limits and open items |
-| scripts/ | CI driver and the project's own checks |
-| runs/ | Run table, run records, sign-off record and the layout picture |
+| signoff/ | Sign-off configuration of both levels, limits and open items |
+| scripts/ | CI driver, `make signoff` driver and the project's own checks |
+| runs/ | Run table, run records, sign-off record and layout pictures |
