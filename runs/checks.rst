@@ -49,6 +49,16 @@ Throughput                             Fails on the design as built (mixed
                                        workload run's log (845), and fails on
                                        a log without the figure and on a
                                        missing log
+DRC windows drawn                      Seed 5 on layout RB3 with the first
+(``scripts/drc_windows.py``)           version, which placed each clip by the
+                                       centres of its layers' boxes; WINDOWS
+                                       FAIL, 118 clips fall in 117 grid cells
+                                       (a window over an SRAM taken for the
+                                       stray cell in its clip). Seed 4's run
+                                       folder with one clip copied over
+                                       another fails the same way, and with a
+                                       clip removed fails on 117 clips
+                                       against the report's 118
 Testbench                              Fifteen faults planted in a behavioural
                                        stand-in of the block (a transfer after
                                        reset, corrupted data, coupled streams,

@@ -9,9 +9,11 @@ The sign-off command cuts the die into a grid of windows and names their
 count in its note on the drc check. The grid is taken as the factors of
 that count whose windows are closest to square. Each run leaves one GDS
 clip a window in OUT/drc/window*.gds, which keeps whole the shapes that
-cross it on some layers (rails, straps), so each layer's box in a clip
-votes for the grid cell of its centre, and the cell with most votes is the
-window.
+cross it on some layers (rails, straps) and may hold a stray cell of a
+neighbouring window. Each layer's box in a clip adds the share of each grid
+cell that it covers, and the cell with the largest sum is the window. A
+window over an SRAM holds few layers, so the centres of the boxes alone
+can point at the stray cell.
 """
 
 import argparse
@@ -56,12 +58,22 @@ def window_cell(path, klayout_db, total):
         raise ValueError(f"{path}: no die outline or no shapes")
     pairs = [(c, total // c) for c in range(1, total + 1) if total % c == 0]
     columns, rows = min(pairs, key=lambda p: abs(math.log((die.width() / p[0]) / (die.height() / p[1]))))
-    votes = collections.Counter()
+    width, height = die.width() / columns, die.height() / rows
+    cover = collections.Counter()
     for box in boxes:
-        centre = box.center()
-        votes[(min(columns - 1, int((centre.x - die.left) / die.width() * columns)),
-               min(rows - 1, int((centre.y - die.bottom) / die.height() * rows)))] += 1
-    return votes.most_common(1)[0][0]
+        first_column = max(0, int((box.left - die.left) / width))
+        last_column = min(columns - 1, int((box.right - die.left) / width))
+        first_row = max(0, int((box.bottom - die.bottom) / height))
+        last_row = min(rows - 1, int((box.top - die.bottom) / height))
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                left = die.left + column * width
+                bottom = die.bottom + row * height
+                overlap_x = min(box.right, left + width) - max(box.left, left)
+                overlap_y = min(box.top, bottom + height) - max(box.bottom, bottom)
+                if overlap_x > 0 and overlap_y > 0:
+                    cover[(column, row)] += overlap_x * overlap_y / (width * height)
+    return cover.most_common(1)[0][0]
 
 
 def main():
