@@ -33,13 +33,17 @@ F6,2af4e2a,final,3,76656,23.3,0,6.3,2,0,62734.1,repair keeps the netlist's logic
 RB2,2af4e2a,final,3,78310,45.1,0,2.6,2,0,55632.1,revision B from F6's scan netlist: core 273.996 x 203.040 um (94 rows at 56% of F6's recorded cell area); skew 30.6 ps; frozen logic and pin order pass; 259 west and 427 east pins in place and 153 north pins moved down 25.92 um
 T1,8a11d93,bench,3,,,,,,,,mixed run with the lane cycle account: window 13427 cycles; 716.6 measured; best schedule 746.9
 K1,8a11d93,bench,3,,,,,,,,ring run with a 5 ns core-clock step: the ring-node mutant that loads a dropped clear's mask fails it; the unchanged RTL passes 12 of 12; coverage 99.7% and 99.1%; mutants 93.3% and 80%
-SQ1,2af4e2a,sign-off --only,3,76656,38.4,0,4.2,,,62734.1,F6: slack 42 of 42, electrical, placement, macros, grid and routing pass
-SQ2,2af4e2a,sign-off --only,3,78310,56.0,0,9.3,,,55632.1,RB2: frozen (logic, pin order), slack 42 of 42, electrical, placement, macros, grid and routing pass
-V1,f4ea116,views,3,,,,,,,,hand-off views of F6 and RB2 (make views): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of func and shift written by the timer and read alone again; LEF pins of RB2 against F6 pass
+SQ1,2af4e2a,sign-off --only,3,76656,38.4,0,4.2,,,62734.1,"F6: slack 42 of 42, electrical, placement, macros, grid and routing pass"
+SQ2,2af4e2a,sign-off --only,3,78310,56.0,0,9.3,,,55632.1,"RB2: frozen (logic, pin order), slack 42 of 42, electrical, placement, macros, grid and routing pass"
+V1,f4ea116,views,3,,,,,,,,"hand-off views of F6 and RB2 (make views): GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of func and shift written by the timer and read alone again; LEF pins of RB2 against F6 pass"
 SO4,fcf596e,sign-off,3,76656,38.4,0,4.2,,0,62734.1,make signoff from a clean checkout: edec SIGNOFF PASS (28 passed) on F6; own checks pass but mixed throughput (pending); recorded in runs/signoff.csv
 SO4B,fcf596e,sign-off,3,78310,56.0,0,9.3,,0,55632.1,same run: edec_revb SIGNOFF FAIL on ir (VDD 2.09%; 28 passed) on RB2; own checks and pin comparison pass
-RB3,a797ee5,final,3,78527,45.6,0,9.3,2,0,55632.1,revision B with M8 straps at 12.5 um; skew 29.6 ps; own checks pass (placed 57.4%, skew 31.4 ps at FF, SLVT 4.15%, idle 12.7%, four-state, scan, pins)
-V2,05bc61c,views,3,,,,,,,,hand-off views of F6 and RB3 (make views): SDC read alone again in both timers, LEF pins of RB3 against F6 pass; insertion delay of each corner
+RB3,a797ee5,final,3,78527,45.6,0,9.3,2,0,55632.1,"revision B with M8 straps at 12.5 um; skew 29.6 ps; own checks pass (placed 57.4%, skew 31.4 ps at FF, SLVT 4.15%, idle 12.7%, four-state, scan, pins)"
+V2,05bc61c,views,3,,,,,,,,"hand-off views of F6 and RB3 (make views): SDC read alone again in both timers, LEF pins of RB3 against F6 pass; insertion delay of each corner"
 D2,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 2 on F6 (135 of 672 windows) and RB2 (118 of 588): clean
 D3,2af4e2a,sign-off --only drc,3,,,,,,0,,DRC with seed 3 on F6 and RB2: clean; with SO4 259 of 672 windows of F6 and 233 of 588 of RB2 drawn
 SO5,a797ee5,sign-off,3,78527,51.7,0,9.3,,0,55632.1,edec_revb SIGNOFF PASS (29 passed) on RB3: VDD drop 1.78% (12.5 mV); recorded in runs/signoff.csv
+SO6,36412be,sign-off --release,3,76656,38.4,0,4.2,,0,62734.1,release 1.0: make signoff from a clean checkout with the release bars; edec SIGNOFF PASS (29 passed) on F6 rebuilt; record check equal to runs/signoff.csv; own checks pass but mixed throughput (pending)
+SO6B,36412be,sign-off --release,3,78527,51.7,0,9.3,,0,55632.1,same run: edec_revb SIGNOFF PASS (30 passed) on RB3 rebuilt; own checks and pin comparison pass
+D4,36412be,sign-off --only drc,3,,,,,,0,,DRC with seeds 2 to 5 on RB3: clean; with SO6 308 of 588 windows drawn (scripts/drc_windows.py of 31af9e3)
+V3,36412be,views,3,,,,,,,,make views in the clone of SO6: both revisions' views pass their checks; LEF and Liberty and SDC and netlist and SPEF byte for byte V2's
