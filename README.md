@@ -21,51 +21,53 @@ The table gives each target of the specification against the figures of
 both revisions and the runs that made them. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
 something, and the sign-off figures of both levels are in
-[runs/signoff.csv](runs/signoff.csv). Revision A's figures come from run
-SO4, one `make signoff` from a clean checkout of commit fcf596e, which
-built both revisions to GDS and ran both sign-off levels and every own
-check ([runs/SO4_clean_signoff.rst](runs/SO4_clean_signoff.rst)). In SO4
-revision B failed only the static drop on VDD (2.09% on layout RB2);
-commit a797ee5 doubled its M8 supply straps, and revision B's figures come
-from layout RB3 and the whole sign-off run SO5 on it
-([runs/F6_RB2_revisions.rst](runs/F6_RB2_revisions.rst)). Excerpts of the
-reports are in [runs/signoff_SO4/](runs/signoff_SO4/) and
-[runs/signoff_SO5/](runs/signoff_SO5/).
+[runs/signoff.csv](runs/signoff.csv). The figures come from commit
+36412be and run SO6, one `make signoff` from a clean checkout of that
+commit with the sign-off command's release bars, which built both
+revisions to GDS (layouts F6 and RB3), ran both sign-off levels and every
+own check ([runs/SO6_release.rst](runs/SO6_release.rst), excerpts of the
+reports in [runs/signoff_SO6/](runs/signoff_SO6/)). Every figure of SO6
+equals the one recorded earlier for the same layouts, revision A's in run
+SO4 and revision B's in run SO5.
 
-Level `edec` (revision A) passed the whole sign-off command with SIGNOFF
-PASS in SO4, and level `edec_revb` (revision B) in SO5. Every own check of
-both revisions passes except the throughput on mixed page sizes, which
-stands in [signoff/pending](signoff/pending), so the block is **not signed
-off on that item**. One `make signoff` from a clean checkout that gives
-SIGNOFF PASS on both levels together has not been run since commit
-a797ee5.
+Level `edec` (revision A) and level `edec_revb` (revision B) both passed
+the whole sign-off command with SIGNOFF PASS under the release bars in
+SO6. Every own check of both revisions passes except the throughput on
+mixed page sizes, which stands in [signoff/pending](signoff/pending), so
+the block is **not signed off on that item**.
+
+Release 1.0 is commit 36412be, tagged `v1.0`. Run SO6 is its `make
+signoff` from a clean checkout, and `make views` in the same clone (run
+V3) wrote the hand-off views of both revisions. Later commits change only
+the run records, the README, the integration notes' list of runs and
+the script that counts DRC windows, none of which the build reads.
 
 | Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +38.4 ps | +51.7 ps | SO4, SO5 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps at FF | +9.3 ps at FF | SO4, SO5 |
-| Skew of core_clk registers | 80 ps | 22.9 ps (own check 24.4 ps) | 30.7 ps (own check 31.4 ps) | SO4, SO5 |
-| Clock insertion delay | recorded | 384 ps at SS in mode shift, 354 ps in func | 386 ps at SS in mode shift, 357 ps in func | SO4, SO5 |
-| Clock-pin slew at TT | 60 ps | 27.2 ps | 36.3 ps | SO4, SO5 |
-| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO4, SO5 |
-| Static IR drop per rail | 2% | 1.72% (12.0 mV) | 1.78% (12.5 mV); 2.09% on RB2 before the M8 change | SO4, SO5 |
-| Power on the sustained workload | recorded | 84.4 mW (62.5 mW in SRAMs) | 84.0 mW (62.6 mW in SRAMs) | SO4, SO5 |
-| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO4, SO5 |
-| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO4, RB3 |
-| Utilization | A 50%, B 56% | 49.9% at the floorplan, 50.8% placed, 51.9% routed | 56.2% at the floorplan, 57.4% placed, 58.5% routed | SO4, SO5 |
-| Revision B's logic and pin order | revision A's | - | frozen check passes | SO5 |
-| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | RB3, V2 |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows; 259 with seeds 2 and 3) | clean (DRC on 118 of 588 windows) | SO4, D2, D3, SO5 |
-| SLVT share of cells | 32% | 2.16% | 4.15% | SO4, RB3 |
-| Idle over full-load standard-cell power | 15% | 12.8% | 12.7% | SO4, RB3 |
-| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops | 23 chains, 13,643 flip-flops | SO4, RB3 |
-| Control outputs after reset | none unknown | none unknown | none unknown | SO4, RB3 |
-| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO4, SO5 |
-| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO4, SO5 |
-| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO4, T1 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO4 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO4 |
-| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 76,656 placed | 78,527 placed | SO4, SO5 |
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +38.4 ps | +51.7 ps | SO6 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps at FF | +9.3 ps at FF | SO6 |
+| Skew of core_clk registers | 80 ps | 22.9 ps (own check 24.4 ps) | 30.7 ps (own check 31.4 ps) | SO6 |
+| Clock insertion delay | recorded | 384 ps at SS in mode shift, 354 ps in func | 386 ps at SS in mode shift, 357 ps in func | SO6 |
+| Clock-pin slew at TT | 60 ps | 27.2 ps | 36.3 ps | SO6 |
+| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO6 |
+| Static IR drop per rail | 2% | 1.72% (12.0 mV) | 1.78% (12.5 mV); 2.09% on RB2 before the M8 change | SO6 |
+| Power on the sustained workload | recorded | 84.4 mW (62.5 mW in SRAMs) | 84.0 mW (62.6 mW in SRAMs) | SO6 |
+| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO6 |
+| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO6 |
+| Utilization | A 50%, B 56% | 49.9% at the floorplan, 50.8% placed, 51.9% routed | 56.2% at the floorplan, 57.4% placed, 58.5% routed | SO6 |
+| Revision B's logic and pin order | revision A's | - | frozen check passes | SO6 |
+| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | SO6, V3 |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows; 261 with seeds 2 and 3) | clean (DRC on 118 of 588 windows; 308 with seeds 2 to 5) | SO6, D2, D3, D4 |
+| SLVT share of cells | 32% | 2.16% | 4.15% | SO6 |
+| Idle over full-load standard-cell power | 15% | 12.8% | 12.7% | SO6 |
+| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops | 23 chains, 13,643 flip-flops | SO6 |
+| Control outputs after reset | none unknown | none unknown | none unknown | SO6 |
+| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO6 |
+| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO6 |
+| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO6, T1 |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO6 |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO6 |
+| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 76,656 placed | 78,527 placed | SO6 |
 
 ## Status
 
@@ -74,14 +76,14 @@ RTL at three lanes with two pages in each output buffer, the self-checking
 testbench, constraints of modes func and shift, synthesis, the layout flow
 to GDS with 23 scan chains for both revisions, revision B laid out from
 revision A's scan netlist with its logic and pin order frozen, the
-hand-off views of both revisions with stand-alone SDC (`make views`, run
-V1), the integration notes, the project's own checks (utilization, skew and
+hand-off views of both revisions with stand-alone SDC (`make views`, runs
+V2 and V3), the integration notes, the project's own checks (utilization, skew and
 insertion delay, SLVT share, idle power, four states, scan shift, mixed-page
 throughput with its bound, pins of revision B against revision A), each
-seen to fail on a bad input ([runs/checks.rst](runs/checks.rst)), one
-a `make signoff` from a clean checkout (SO4), with revision B's drop
-closed afterwards (SO5), the DRC draws of two further seeds, and CI with
-coverage.
+seen to fail on a bad input ([runs/checks.rst](runs/checks.rst)), the
+DRC draws of further seeds on both layouts, one `make signoff` from a
+clean checkout with SIGNOFF PASS on both levels under the release bars
+(SO6), release 1.0, and CI with coverage.
 
 Open, with its figure in [signoff/pending](signoff/pending): the throughput
 on mixed page sizes. The bench run `mixed` gives 716 symbols per 1,000
@@ -93,10 +95,12 @@ the distributor nor more output buffering can close it and the RTL stays
 frozen (Carbondale-EDEC Specification, section 4.4). The block is **not
 signed off on this item**. Six mutants survive and are answered with the
 tests tried in [runs/F1_function.rst](runs/F1_function.rst) and
-[runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). Release 1.0 (a
-`make signoff` from a clean checkout with the `--release` bars on both
-levels, and the tag) has not been made. Revision B's DRC draws of seeds 2
-and 3 ran on RB2, before its M8 change, and were not repeated on RB3.
+[runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). The DRC check
+draws windows of the die, and 261 of revision A's 672 windows and 308 of
+revision B's 588 have been drawn, so the rest of each die has not been
+checked by the deck. The SRAM views are typical only, so the timing views
+and every figure at SS and FF rest on estimates at the SRAM pins
+([doc/integration.rst](doc/integration.rst)).
 
 RTL freeze: the RTL is frozen at commit 8a11d93, and rtl/ has not changed
 since. The layout repair keeps the netlist's logic since commit df0d39c,
