@@ -85,6 +85,28 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_LENGTH     = 640
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 
+# Spare cells, placed after global placement and fixed before detailed
+# placement. The column pitch is a third of the lane pitch (65.664 um), and
+# the offset puts a column down the middle of each lane's corridor. Rows of
+# islands stand 80 cell rows apart, and the grid holds 96 islands.
+export SPARE_SOURCE          = create
+export SPARE_MIX             = SDFHx1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 \
+                               NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:1 AOI21x1_ASAP7_75t_L:1 \
+                               OAI21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1
+export SPARE_TIE_CELL        = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_PIN         = L
+export SPARE_TIE_LOADS       = 12
+export SPARE_CLOCK_PORT      = core_clk
+export SPARE_CLOCK_PIN       = CLK
+export SPARE_ISLAND_WIDTH    = 3.5
+export SPARE_PITCH_X         = 21.888
+export SPARE_PITCH_Y         = 21.6
+export SPARE_OFFSET_X        = 19.44
+export SPARE_OFFSET_Y        = 10.8
+export SPARE_SNAP            = 3.0
+export SPARE_ISLANDS         = 96
+export SPARE_REACH           = 24
+
 # ============================================================================
 # Routing layers
 # ============================================================================

@@ -19,6 +19,23 @@ if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne
 }
 
 # ============================================================================
+# Spare cells of the netlist
+# ============================================================================
+# A netlist that already holds spare islands (revision B's, from revision A)
+# keeps them whole until the spare cell stage places them, since buffer
+# removal and tie repair would otherwise take their open-ended cells apart.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# ============================================================================
 # Scan netlist area
 # ============================================================================
 set scan_master  [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]

@@ -13,7 +13,7 @@ LAYOUT_RESULTS   = $(LAYOUT_BUILD)/results/asap7/edec/base
 LAYOUT_LOGS      = $(LAYOUT_BUILD)/logs/asap7/edec/base
 LAYOUT_REPORTS   = $(LAYOUT_BUILD)/reports/asap7/edec/base
 LAYOUT_FILES     = $(addprefix $(CURDIR)/flow/, floorplan.tcl scan_swap.tcl \
-                     pins.tcl macros.tcl pdn.tcl scan_stitch.tcl)
+                     pins.tcl macros.tcl pdn.tcl scan_stitch.tcl spare_cells.tcl)
 PLACED_DEF       = $(LAYOUT_BUILD)/edec_placed.def
 PLACED_PICTURE   = $(LAYOUT_BUILD)/edec_placed.png
 FINAL_PICTURE    = $(LAYOUT_BUILD)/edec_final.png
@@ -60,10 +60,15 @@ floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 
 # The chains are stitched after global placement, and the placement is then
 # legalised, so that the check can hold every cell to the keep-outs.
+# The spare cell stage rewrites the global placement's database, so global
+# placement is always run again ahead of it.
 place: $(PLACED_DEF)
 
 $(PLACED_DEF): $(LAYOUT_RESULTS)/1_2_yosys.v
-	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_RESULTS)/3_place.sdc
+	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/3_2_place_iop.odb
+	$(LAYOUT_FLOW) do-3_3_place_gp
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells.tcl RUN_LOG_NAME_STEM=3_3_spare_cells
+	$(LAYOUT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_9_place_report
 	@! grep -HE "\[WARNING STA-0(3[0-9][0-9]|471)\]" $(LAYOUT_LOGS)/*.log \
 	  || { echo "place: a constraint matches nothing (lines above)"; exit 1; }
@@ -71,8 +76,8 @@ $(PLACED_DEF): $(LAYOUT_RESULTS)/1_2_yosys.v
 	  $(LAYOUT_TOOL) -threads $(NUM_CORES) -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # The scan netlist, as stitched after global placement and before any
-# repair, and the outline that the floorplan recorded. Revision B starts
-# from both.
+# repair, with the spare cells, and the outline that the floorplan
+# recorded. Revision B starts from both.
 SCAN_NETLIST   = $(LAYOUT_BUILD)/edec_scan.v
 OUTLINE_RECORD = $(LAYOUT_RESULTS)/edec_outline.txt
 

@@ -25,8 +25,17 @@ REVB_UTILIZATION = 0.56
 # revision A's grid, run SO4).
 REVB_M8_PITCH    = 12.5
 
+# The netlist brings revision A's spare islands, whose ties stay as revision
+# A's floorplan left them. The spare cell stage places the same islands on a
+# grid of its own. Its rows stand 8 cell rows apart, the pitch at which the
+# shorter die holds exactly revision A's 96 islands, and the columns are
+# revision A's, since the lanes stand where they did.
+REVB_SPARES      = SPARE_SOURCE=netlist SPARE_PITCH_Y=17.28 SPARE_OFFSET_Y=15.12 \
+                   SKIP_REPAIR_TIE_FANOUT=1
+
 REVB_SETTINGS    = FLOORPLAN_UTILIZATION=$(REVB_UTILIZATION) FLOORPLAN_REFERENCE=$(REVB_OUTLINE) \
-                   POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL= PDN_M8_PITCH=$(REVB_M8_PITCH)
+                   POST_FLOORPLAN_TCL= POST_GLOBAL_PLACE_TCL= PDN_M8_PITCH=$(REVB_M8_PITCH) \
+                   $(REVB_SPARES)
 
 REVB_MAKE        = $(MAKE) --no-print-directory LAYOUT_BUILD=$(REVB_BUILD) \
                      LAYOUT_NETLIST=$(REVB_NETLIST) LAYOUT_SETTINGS="$(REVB_SETTINGS)"
@@ -64,7 +73,7 @@ revb-layout-check:
 
 # The throughput check runs on the RTL and is the same for both revisions.
 REVB_CHECK_VARS = CHECK_RESULTS=$(REVB_RESULTS) CHECK_DIR=$(REVB_CHECK_DIR)
-REVB_CHECKS     = revb-layout-check $(addprefix revb-check-,skew slvt power fourstate scan)
+REVB_CHECKS     = revb-layout-check $(addprefix revb-check-,skew slvt power fourstate scan spares)
 
 revb-checks: $(REVB_CHECKS)
 
