@@ -53,9 +53,10 @@ CHECK_LEFS      = $(addprefix $(CHECK_LEF_DIR)/, asap7_tech_1x_201209.lef \
 CHECK_CELLS      = $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_SIM_MODELS = $(CHECK_CELLS) $(wildcard tb/models/fakeram*.sv)
 
-.PHONY: checks check-skew check-slvt check-power check-fourstate check-scan check-throughput
+.PHONY: checks check-skew check-slvt check-power check-fourstate check-scan check-throughput \
+        check-spares check-spares-selftest
 
-checks: layout-check check-skew check-slvt check-power check-fourstate check-scan check-throughput
+checks: layout-check check-skew check-slvt check-power check-fourstate check-scan check-spares check-throughput
 
 $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $@
@@ -129,10 +130,26 @@ check-fourstate: $(CHECK_CELLS)
 check-scan: $(CHECK_CELLS)
 	scripts/run_check.sh $(CHECK_DIR)/scan/chains.log "SCAN CHAINS" python3 scripts/scan_chains.py \
 	  --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS) \
-	  --table $(CHECK_DIR)/scan/chains.memh --report $(CHECK_DIR)/scan/chains.rpt
+	  --table $(CHECK_DIR)/scan/chains.memh --report $(CHECK_DIR)/scan/chains.rpt --spare-prefix spare_
 	scripts/run_check.sh $(CHECK_DIR)/scan/shift.log SCAN \
 	  $(call simulate_netlist,edec_scan_tb,$(CHECK_SIM_MODELS) $(CHECK_SCAN_NETLIST) \
 	    tests/edec_scan_tb.sv,+chains=$(CHECK_DIR)/scan/chains.memh)
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# CI judges the placed design, in which the spare flip-flops still hang on
+# the clock port's net.
+CHECK_SPARES_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_SPARES      = python3 scripts/check_spares.py --def $(CHECK_SPARES_DEF) --config flow/config.mk \
+                      $(addprefix --lef ,$(CHECK_LEFS))
+
+check-spares:
+	scripts/run_check.sh $(CHECK_DIR)/spares/spares.log SPARES $(CHECK_SPARES) \
+	  --list $(CHECK_DIR)/spares/spares.txt
+
+check-spares-selftest:
+	$(CHECK_SPARES) --self-test $(CHECK_DIR)/spares/selftest
 
 # ============================================================================
 # Throughput on mixed page sizes

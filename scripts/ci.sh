@@ -39,12 +39,15 @@ step "synthesis"          make synth
 step "placement"          make place layout-picture
 step "floorplan check"    make layout-check
 step "check self-test"    make layout-check-selftest
+step "spare cells"        make check-spares CHECK_SPARES_DEF=build/layout/edec_placed.def
+step "spare self-test"    make check-spares-selftest CHECK_SPARES_DEF=build/layout/edec_placed.def
 step "equivalence"        make equiv
 step "early sign-off"     make early
 
 # Revision B through global placement, from revision A's scan netlist
 step "revision B placement"  make revb-place
 step "revision B floorplan"  make revb-layout-check
+step "revision B spares"     make revb-check-spares CHECK_SPARES_DEF=build/layout_revb/edec_placed.def
 step "pin comparison"        make pin-compare PIN_STAGE=placed
 step "pin self-test"         make pin-compare-selftest PIN_STAGE=placed
 

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True, help="scan ports expected")
     parser.add_argument("--table", required=True, help="chain table for the shift bench")
     parser.add_argument("--report", required=True, help="chain report, one line a chain")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, kept out of the chains")
     args = parser.parse_args()
 
     try:
@@ -160,7 +161,11 @@ def main():
         if fault:
             broken.append(f"chain {index}: {fault}")
 
+    # Spare flops stand outside the chains until a change takes them into use.
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_CELLS.match(cell)]
+    spares = [name for name in scan_flops if args.spare_prefix and name.startswith(args.spare_prefix)]
+    spares_chained = [name for name in spares if name in chained]
+    scan_flops = [name for name in scan_flops if name not in spares]
     unchained = [name for name in scan_flops if name not in chained]
 
     # Table for the bench: broken flag, inversion and length
@@ -178,6 +183,8 @@ def main():
                 report.write(f"{'':>5} broken: {fault}\n")
         for name in unchained:
             report.write(f"not in a chain: {name}\n")
+        for name in spares:
+            report.write(f"spare, outside the chains{' (but found in one)' if name in spares_chained else ''}: {name}\n")
 
     total = sum(row[1] for row in rows)
     longest = max(row[1] for row in rows)
@@ -185,11 +192,15 @@ def main():
         print(f"SCAN CHAINS broken {line}")
     for name in unchained[:10]:
         print(f"SCAN CHAINS not in a chain: {name}")
-    if broken or unchained:
+    for name in spares_chained[:10]:
+        print(f"SCAN CHAINS spare flop in a chain: {name}")
+    if broken or unchained or spares_chained:
         print(f"SCAN CHAINS FAIL: {len(broken)} of {len(rows)} chains broken, "
-              f"{len(unchained)} of {len(scan_flops)} scan flops in no chain")
+              f"{len(unchained)} of {len(scan_flops)} scan flops in no chain, "
+              f"{len(spares_chained)} of {len(spares)} spare flops in a chain")
         return 1
-    print(f"SCAN CHAINS PASS: {len(rows)} chains hold all {total} scan flops, longest {longest}")
+    print(f"SCAN CHAINS PASS: {len(rows)} chains hold all {total} scan flops, longest {longest}; "
+          f"{len(spares)} spare flops outside the chains")
     return 0
 
 

@@ -50,7 +50,7 @@ skip() {
 # ============================================================================
 if step edec layout make final final-picture; then
   step edec signoff signoff run signoff/edec.toml "$@"
-  for check in layout-check check-skew check-slvt check-power check-fourstate check-scan; do
+  for check in layout-check check-skew check-slvt check-power check-fourstate check-scan check-spares; do
     step edec "$check" make "$check"
   done
 else
@@ -64,7 +64,7 @@ step edec check-throughput make check-throughput
 if step edec_revb layout make revb-final; then
   step edec_revb signoff signoff run signoff/edec_revb.toml "$@"
   step edec_revb layout-check make revb-layout-check
-  for check in skew slvt power fourstate scan; do
+  for check in skew slvt power fourstate scan spares; do
     step edec_revb "check-$check" make "revb-check-$check"
   done
   step edec_revb pin-compare make pin-compare
