@@ -13,6 +13,7 @@ import sys
 # Targets
 # ============================================================================
 UTILIZATION = 0.50
+SPARE_PREFIX = "spare_"
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.05
@@ -608,6 +609,18 @@ class Netlist:
 def check_scan(report, design, masters):
     netlist = Netlist(design, masters)
     scan_flops = {c.name for c in design["components"].values() if "SI" in masters[c.master].pins}
+
+    # Spare flip-flops stay out of the chains, with SI and SE held by their
+    # island's tie cells.
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops -= spares
+    spare_sources = {str(netlist.source(f, pin)) for f in spares for pin in ("SI", "SE")}
+    report.add("scan: spare flops outside the chains",
+               all(source.startswith(f"logic at {SPARE_PREFIX}") for source in spare_sources),
+               f"{len(spares)} spare flops, SI and SE driven from "
+               f"{len(spare_sources)} sources" + "".join(
+                   f", {source}" for source in sorted(spare_sources)
+                   if not source.startswith(f"logic at {SPARE_PREFIX}"))[:300])
     plain_flops = [c.name for c in design["components"].values()
                    if "CLK" in masters[c.master].pins and "SI" not in masters[c.master].pins
                    and "D" in masters[c.master].pins and "RESETN" not in masters[c.master].pins
@@ -724,9 +737,17 @@ def self_test(def_path, settings_path, lef_paths, folder, target_utilization, ta
             faults.append(("scan chain inverted", "scan: chains stitched end to end",
                            text[:component.start()] + component.group(1) + "INVx2_ASAP7_75t_"
                            + component.group(2) + component.group(3) + text[component.end():]))
-    if len(faults) != 4:
-        print("FAIL self-test: the placed design lacks a table bank, s_axis_tdata[0], scan_out[0] "
-              "or a buffer in front of scan_out[0]")
+    # A spare flip-flop whose scan enable is taken from scan_en
+    spare_pin = " ( spare_00_sdfh_0 SE )"
+    scan_enable = re.compile(r"^    - scan_en \(", re.MULTILINE)
+    if spare_pin in text and scan_enable.search(text):
+        moved = text.replace(spare_pin, "", 1)
+        enable = scan_enable.search(moved)
+        faults.append(("spare flop on scan_en", "scan: spare flops outside the chains",
+                       moved[:enable.end() - 1] + spare_pin.strip() + " " + moved[enable.end() - 1:]))
+    if len(faults) != 5:
+        print("FAIL self-test: the placed design lacks a table bank, s_axis_tdata[0], scan_out[0], "
+              "a buffer in front of scan_out[0] or a spare flop and scan_en")
         return 1
 
     os.makedirs(folder, exist_ok=True)
