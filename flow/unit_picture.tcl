@@ -23,9 +23,13 @@ set units {
   drain        {4 "drain"        #ff0000}
   ring_node    {7 "ring node"    #0000ff}
   other        {5 "other"        #008000}
+  spare        {6 "spare cells"  #800080}
 }
 
 proc name_unit {name} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
     return lane$lane
   }
@@ -63,7 +67,7 @@ proc cell_unit {inst depth} {
       }
     }
     dict for {candidate number} $count {
-      if {$candidate ne "other" && 2 * $number > $loads} {
+      if {$candidate ni {other spare} && 2 * $number > $loads} {
         set unit $candidate
       }
     }
