@@ -713,6 +713,101 @@ the gates add insertion delay to the lane branches. Skew across all
 joined to the register tree after the tree is built, so that the macros are
 clocked with the flip-flops that drive and take their data.
 
+9.4 Spare cells
+---------------
+
+Islands of spare cells stand in the base layers of both revisions, so that
+a late change of this block can be made in metal alone. Each island holds
+the same cells. The mix is taken from the changes that are most likely to
+come late, as listed below.
+
+================================  ==============================================
+Change                            Cells it takes
+================================  ==============================================
+One-bit enable or mode bit        A flip-flop, and an AO22 with an inverter on
+                                  its select to load or hold the bit
+Gate in a start or ready          A NAND2 or NOR2 with an inverter for an AND
+condition                         or OR term, or an AOI21 or OAI21 for a term of
+                                  two levels
+Counter or flag bit               A flip-flop, an XOR2 to toggle it, a NAND2 for
+                                  the carry, and an AOI21 or OAI21 to set, hold
+                                  and clear a flag
+Mux select                        An AO22 with an inverter on its select
+Polarity or drive                 An inverter or a buffer
+================================  ==============================================
+
+Each island therefore holds the cells below, all in LVT like the design's
+flip-flops and clock buffers. The kit has no 2:1 mux cell, so the AO22
+serves as the mux. The flip-flop is the design's own SDFHx1, which has only
+an inverted output, and an inverter gives the true output where one is
+needed. Every input but the clock is held low through one of two tie-low
+cells of the island, each holding 12 inputs, and every output is left open.
+
+============  =====  ==========================================
+Cell          Count  Inputs held low
+============  =====  ==========================================
+SDFHx1        1      D, SI, SE (CLK on ``core_clk``)
+INVx1         2      A
+BUFx2         1      A
+NAND2x1       2      A, B
+NOR2x1        1      A, B
+AOI21x1       1      A1, A2, B
+OAI21x1       1      A1, A2, B
+AO22x1        1      A1, A2, B1, B2
+XOR2x1        1      A, B
+TIELOx1       2      Output holds the island's 24 inputs low
+============  =====  ==========================================
+
+The spare flip-flops are joined to the ``core_clk`` port before the tree is
+built, so the tree builder hangs each on a leaf of the ungated tree. A
+change that uses one then needs no new clock wire, its clock arrives
+balanced with the other registers, and the tree's cells, places and sinks
+stay as built. The cost is 96 more sinks on the ungated part of the tree,
+which now reaches every island and runs during idle as well. The table at
+the end of this section gives the cost: the idle ratio rises by 2.0 points
+in revision A and 1.7 in revision B, which leaves 0.2 and 0.6 points below
+the limit of 15%, and the skew rises by about 10 ps in revision A. With
+the clock pins tied off instead, the spares would cost no power until a
+change used them, but that change would add sinks to a built tree and
+would have to balance them by hand. The spare flip-flops are outside the
+scan chains (section 12).
+
+The islands are 2 cell rows high and 3.51 um wide, and stand on a grid. Its
+columns are 21.888 um apart, a third of the lane pitch of 65.664 um, and
+one column runs down the middle of each lane corridor. Revision A's rows of
+islands are 21.6 um apart, and revision B's 17.28 um, the pitch at which
+its shorter core holds the same 96 islands. An island is placed wherever
+its rows fit within 3 um of its grid point, and a point over an SRAM or its
+pin keep-out stays empty. The grid's settings are in ``flow/config.mk``,
+and revision B's own pitch in ``flow/revb.mk``. Cells are named
+``spare_NN_KIND_INDEX``, with ``NN`` the island from 00 to 95 (for example
+``spare_07_nand2_1``), and the tie nets ``spare_NN_tie_INDEX``.
+
+The spare cells are placed after global placement and fixed before
+detailed placement, so repair, hold padding and the clock tree leave them
+where they are. Their figures are listed below, from layouts F7 (revision
+A) and RB4 (revision B), with those of release 1.0 (layouts F6 and RB3),
+which had no spare cells. Skew and idle power are the project's own
+checks, and skew is given at the corner where it is largest.
+
+============================================  ===============  ===============
+Figure                                        Revision A       Revision B
+============================================  ===============  ===============
+Islands, spare cells                          96, 1,248        96, 1,248
+Share of the placed cells                     1.60%            1.56%
+Spare cell area                               135.8 um2        135.8 um2
+Farthest placed cell from an island centre    21.8 um          21.0 um
+Bound held by the spare check                 24 um            24 um
+Utilization placed, with the spares           51.0%            57.6%
+Utilization placed, without the spares        50.8%            57.4%
+Utilization routed, with the spares           51.8%            58.4%
+Utilization routed, without the spares        51.5%            58.2%
+``core_clk`` skew, release 1.0                24.4 ps at SS    31.4 ps at FF
+``core_clk`` skew, with the spares            34.6 ps at FF    32.3 ps at SS
+Idle over full-load power, release 1.0        12.8%            12.7%
+Idle over full-load power, with the spares    14.8%            14.4%
+============================================  ===============  ===============
+
 10 Power Grid and IR Drop
 =========================
 
@@ -858,16 +953,18 @@ enable is driven by ``scan_en``, which gets its own buffer tree.
 
 The chain count ``C`` was fixed at RTL freeze from run S4, whose second
 page in each output buffer added 171 flip-flops and one ``core_clk``
-chain. The flip-flops and chains of the frozen RTL's layout (run F5) are
-listed below.
+chain. The 96 spare flip-flops (section 9.4) hold nothing until a change
+takes one into use, so they stay out of the chains, and the scan check
+lists them apart and fails if one is found in a chain. The flip-flops and
+chains of layout F7 are listed below.
 
-==========  ==========  ===================  ======
-Clock       Flip-flops  Outside the chains   Chains
-==========  ==========  ===================  ======
-core_clk    13,581      2                    22
-ring_clk    66          2                    1
-Total                                        23
-==========  ==========  ===================  ======
+==========  ==========  =========================  ======
+Clock       Flip-flops  Outside the chains         Chains
+==========  ==========  =========================  ======
+core_clk    13,677      98, of which 96 are spare  22
+ring_clk    66          2                          1
+Total                                              23
+==========  ==========  =========================  ======
 
 A scan-shift simulation must flush every chain, and a four-state
 simulation must show that no control output is unknown after reset.
@@ -943,4 +1040,7 @@ Throughput on mixed page sizes            800 or more for each lane in the bench
 Pins of revision B against revision A     Carbondale-EDEC Integration Notes, section 2
 Floorplan                                 Pin sides, keep-outs, macro orientation,
                                           routing layers as in sections 9 and 10
+Spare cells                               Section 9.4, every island present, placed,
+                                          tied, clocked and unused, and every placed
+                                          cell within 24 um of an island
 ========================================  =============================================

@@ -59,6 +59,33 @@ DRC windows drawn                      Seed 5 on layout RB3 with the first
                                        another fails the same way, and with a
                                        clip removed fails on 117 clips
                                        against the report's 118
+Spare cells                            Its self-test (make target
+(``scripts/check_spares.py``)          ``check-spares-selftest``, run in CI)
+                                       writes three copies of a DEF: one spare
+                                       removed, one spare's output joined to a
+                                       net of the design, and one spare input
+                                       taken off its tie net; 3 of 3 caught on
+                                       layout F7. On layout SP1 the check
+                                       failed on all 96 spare flip-flops,
+                                       whose clock pins were on no net
+Spare flip-flops in the floorplan      The self-test above also moves a spare
+and scan check                         flip-flop's SE onto ``scan_en``; caught
+                                       (5 of 5 on layout F7)
+Spare flip-flops in the chain trace    F7's final netlist traced without the
+(``scripts/scan_chains.py``)           spare prefix: SCAN CHAINS FAIL, 96 scan
+                                       flops in no chain. With the ring node's
+                                       flip-flops taken as spares: FAIL, 1,126
+                                       of 1,126 spare flops in a chain
+Signal wire in drawn DRC windows       Its self-test (make target
+(``scripts/drc_windows.py --def``)     ``drc-windows-selftest``) measures a
+                                       small DEF against hand
+                                       figures and fails on eight bad inputs
+                                       (three corrupted routing statements, a
+                                       truncated file, a wrong net count, a
+                                       wire off the die, a die unlike the
+                                       clips' and a DEF that the runs did not
+                                       read); with a wrong hand figure it
+                                       fails
 Testbench                              Fifteen faults planted in a behavioural
                                        stand-in of the block (a transfer after
                                        reset, corrupted data, coupled streams,

@@ -47,3 +47,12 @@ SO6,36412be,sign-off --release,3,76656,38.4,0,4.2,,0,62734.1,release 1.0: make s
 SO6B,36412be,sign-off --release,3,78527,51.7,0,9.3,,0,55632.1,same run: edec_revb SIGNOFF PASS (30 passed) on RB3 rebuilt; own checks and pin comparison pass
 D4,36412be,sign-off --only drc,3,,,,,,0,,DRC with seeds 2 to 5 on RB3: clean; with SO6 308 of 588 windows drawn (scripts/drc_windows.py of 31af9e3)
 V3,36412be,views,3,,,,,,,,make views in the clone of SO6: both revisions' views pass their checks; LEF and Liberty and SDC and netlist and SPEF byte for byte V2's
+SP1,before e726f29,final,3,77730,54.8,0,-2.0,1,0,62734.1,"first spare islands (96 of 13 cells); the spare check found every spare flip-flop's clock pin on no net; flow report hold -2.0 ps at FF on a table bank's write data"
+SP2,before e726f29,final,3,86169,51.1,0,8.1,,0,62734.1,"SP1 with HOLD_SLACK_MARGIN 20 ps: hold buffers 3,114 to 12,002; not kept"
+SP3,before e726f29,final,3,78206,30.4,0,5.2,4,0,62734.1,"spare flip-flops clocked; sign-off timing group passes every slack item; parasitics fail on 192 tie nets that carried their tie cells' names, and the logic group stops on the same names"
+SPB1,before e726f29,final,3,79994,25.7,0,10.0,0,0,55632.1,"revision B from SP1's netlist: 96 islands on rows 17.28 um apart; farthest placed cell 23.1 um from an island"
+SPB2,before e726f29,final,3,80041,42.4,0,10.2,1,0,55632.1,revision B from SP3's netlist
+F7,e726f29,final,3,78206,30.4,0,5.2,4,0,62734.1,"revision A with 96 spare islands (1,248 cells); own checks pass (placed 51.0%, skew 34.6 ps at FF, SLVT 2.88%, idle 14.8%, four-state, scan, spares within 21.8 um)"
+RB4,e726f29,final,3,80041,42.4,0,10.2,1,0,55632.1,"revision B from F7's scan netlist; own checks pass (placed 57.6%, skew 32.3 ps at SS, SLVT 6.28%, idle 14.4%, four-state, scan, spares within 21.0 um, 259 west and 427 east pins in place and 153 north moved down)"
+R7,ca440a3,"sign-off --only logic,layout,timing,decks,project,gatesim --record",3,78206,42.8,0,2.1,,0,62734.1,"edec on F7: every check passes but goals, which has no bench figure with the function group left out; 14 figures written to runs/signoff.csv"
+R7B,ca440a3,"sign-off --only logic,layout,timing,decks,project,gatesim --record",3,80041,52.2,0,9.2,,0,55632.1,"edec_revb on RB4: every check passes but goals (same cause); frozen logic and pin order pass; 13 figures written to runs/signoff.csv"

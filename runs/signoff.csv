@@ -6,21 +6,21 @@ edec,bench_idle_end_ns,54828.4
 edec,bench_idle_start_ns,52050.9
 edec,bench_lanes,3
 edec,bench_symbols_per_kcycle,2596
-edec,cell_area_um2,11314.2
+edec,cell_area_um2,11495.4
 edec,core_area_um2,62734.1
 edec,die_area_um2,64925.6
 edec,die_aspect,1.19306
 edec,excepted_endpoints,32085
 edec,exceptions,19
-edec,hold_slack_ns,0.004224
+edec,hold_slack_ns,0.002074
 edec,max_delays_ns,1
 edec,period_ns,1.111
-edec,power_mw,84.442
-edec,setup_slack_ns,0.038408
+edec,power_mw,84.9762
+edec,setup_slack_ns,0.042777
 edec,symbols_per_kcycle_per_lane,865.333
 edec,synth_cells,64766
 edec,timed_endpoints,59588
-edec,wire_length_um,795894
+edec,wire_length_um,797383
 edec_revb,bench_busy_end_ns,51803.2
 edec_revb,bench_busy_start_ns,41.663
 edec_revb,bench_cycles,46591
@@ -28,17 +28,17 @@ edec_revb,bench_idle_end_ns,54828.4
 edec_revb,bench_idle_start_ns,52050.9
 edec_revb,bench_lanes,3
 edec_revb,bench_symbols_per_kcycle,2596
-edec_revb,cell_area_um2,11367.2
+edec_revb,cell_area_um2,11528
 edec_revb,core_area_um2,55632.1
 edec_revb,die_area_um2,57711.6
 edec_revb,excepted_endpoints,32085
 edec_revb,exceptions,19
-edec_revb,hold_slack_ns,0.009298
+edec_revb,hold_slack_ns,0.009226
 edec_revb,max_delays_ns,1
 edec_revb,period_ns,1.111
-edec_revb,power_mw,83.9687
-edec_revb,setup_slack_ns,0.051674
+edec_revb,power_mw,84.675
+edec_revb,setup_slack_ns,0.052198
 edec_revb,symbols_per_kcycle_per_lane,865.333
 edec_revb,synth_cells,64766
 edec_revb,timed_endpoints,59588
-edec_revb,wire_length_um,817765
+edec_revb,wire_length_um,824927

@@ -54,7 +54,7 @@ CHECK_CELLS      = $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_SIM_MODELS = $(CHECK_CELLS) $(wildcard tb/models/fakeram*.sv)
 
 .PHONY: checks check-skew check-slvt check-power check-fourstate check-scan check-throughput \
-        check-spares check-spares-selftest
+        check-spares check-spares-selftest drc-windows-selftest
 
 checks: layout-check check-skew check-slvt check-power check-fourstate check-scan check-spares check-throughput
 
@@ -150,6 +150,16 @@ check-spares:
 
 check-spares-selftest:
 	$(CHECK_SPARES) --self-test $(CHECK_DIR)/spares/selftest
+
+# ============================================================================
+# DRC windows
+# ============================================================================
+# The window count and wire share are run by hand on sign-off folders; the
+# self-test needs no layout.
+PYTHON_EXE ?= python3
+
+drc-windows-selftest:
+	$(PYTHON_EXE) scripts/drc_windows.py --self-test $(CHECK_DIR)/drc_windows/selftest
 
 # ============================================================================
 # Throughput on mixed page sizes
