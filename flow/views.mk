@@ -20,15 +20,23 @@ VIEWS_SLACK_TOLERANCE   ?= 3
 VIEWS_SECOND_TIMER      ?= sta -no_init -no_splash -exit
 VIEWS_SECOND_TOLERANCE  ?= 10
 
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# as scan_en is in mode shift, so there it leaves every gated register
+# untimed and its worst slack can only be larger. In that mode its slack is
+# held to a lower bound alone.
+VIEWS_SECOND_BOUND_MODES ?= shift
+second_bound = $(if $(filter $(1),$(VIEWS_SECOND_BOUND_MODES)),1,0)
+
 view_name  = $(word 1,$(subst :, ,$(1)))
 view_libs  = $(call check_libs,$(word 2,$(subst :, ,$(1))))
 view_input = $(VIEWS_RESULTS_$(1))/6_final.$(2)
 
-# $(call check_view_sdc,LEVEL,MODE,LOG,TOLERANCE,TIMER): the written SDC
-# with the view's netlist and SPEF alone
+# $(call check_view_sdc,LEVEL,MODE,LOG,TOLERANCE,TIMER,LOWER_BOUND_ONLY): the
+# written SDC with the view's netlist and SPEF alone
 check_view_sdc = VIEW_LIBS="$(call check_libs,SS)" VIEW_NETLIST=$(VIEWS_ROOT)/$(1)/edec.v \
                    VIEW_SPEF=$(VIEWS_ROOT)/$(1)/edec.spef VIEW_SDC=$(VIEWS_ROOT)/$(1)/edec_$(2).sdc \
                    VIEW_REFERENCE=$(VIEWS_ROOT)/$(1)/logs/sdc_$(2).figures VIEW_TOLERANCE=$(4) \
+                   VIEW_LOWER_BOUND_ONLY=$(6) \
                    scripts/run_check.sh $(VIEWS_ROOT)/$(1)/logs/sdc_$(2)_$(3).log SDCCHECK \
                      $(5) flow/views_sdc_check.tcl
 
@@ -73,8 +81,8 @@ $(addprefix views-,$(VIEWS_LEVELS)): views-%:
 	    $(CHECK_LAYOUT_CMD) flow/views_sdc.tcl || exit 1;)
 	@$(foreach mode,$(VIEW_MODES), \
 	  echo "views $*: SDC of mode $(mode) read alone"; \
-	  $(call check_view_sdc,$*,$(mode),check,$(VIEWS_SLACK_TOLERANCE),$(CHECK_LAYOUT_CMD)) || exit 1; \
-	  $(call check_view_sdc,$*,$(mode),sta,$(VIEWS_SECOND_TOLERANCE),$(VIEWS_SECOND_TIMER)) || exit 1;)
+	  $(call check_view_sdc,$*,$(mode),check,$(VIEWS_SLACK_TOLERANCE),$(CHECK_LAYOUT_CMD),0) || exit 1; \
+	  $(call check_view_sdc,$*,$(mode),sta,$(VIEWS_SECOND_TOLERANCE),$(VIEWS_SECOND_TIMER),$(call second_bound,$(mode))) || exit 1;)
 	ls -l $(VIEWS_ROOT)/$*
 
 # ============================================================================

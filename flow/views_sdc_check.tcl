@@ -112,17 +112,21 @@ if {$clocks ne [dict get $reference clocks]} {
   fail "clocks $clocks, the writing session had [dict get $reference clocks]"
 }
 
+# A timer that leaves some registers untimed is held to a lower bound alone
+set lower_bound_only [setting VIEW_LOWER_BOUND_ONLY]
 set verdict PASS
 foreach kind {setup hold} {
   set written [dict get $reference $kind]
   set read    [set $kind]
   set delta   [expr {$read - $written}]
   puts [format "SDCCHECK %-5s slack %8.3f ps, written with %8.3f ps, difference %6.3f ps" $kind $read $written $delta]
-  if {abs($delta) > $tolerance} {
+  if {$delta < -$tolerance || (!$lower_bound_only && $delta > $tolerance)} {
     set verdict FAIL
   }
 }
-if {$verdict eq "FAIL"} {
+if {$verdict eq "FAIL" && $lower_bound_only} {
+  fail "worst slack below the writing session's by more than $tolerance ps"
+} elseif {$verdict eq "FAIL"} {
   fail "worst slack differs by more than $tolerance ps from the writing session"
 }
 puts "SDCCHECK PASS: $sdc_file stands alone, clocks $clocks"

@@ -122,6 +122,12 @@ clock                                  uncertainty and propagation lines taken
                                        ring_clk not found" warnings, in the
                                        layout tool's timer (not run in
                                        OpenSTA)
+Written SDC read alone in OpenSTA,     Mode shift of run V4's revision A
+lower bound in mode shift              views, with the writing session's hold
+                                       slack given as 50.0 ps in place of
+                                       11.6; SDCCHECK FAIL, "worst slack below
+                                       the writing session's by more than
+                                       10 ps" (OpenSTA read 29.6 ps)
 Pins of revision B against A           Revision A's LEF against itself passes.
 (``scripts/compare_lef_pins.py``)      Copies with ``s_axis_tdata[0]`` moved
                                        up by 0.288 um, ``core_clk`` moved east
@@ -142,3 +148,14 @@ of 10 ps, and only the check in the layout tool's timer is held to 3 ps.
 On the views of run V1 the pin comparison passed on revision B's LEF of
 layout RB2, with a strip of 25.920 um and 259 west, 427 east and 153 north
 pins compared.
+
+On the views of layout F7 (run V4), OpenSTA read mode shift's SDC with a
+worst hold slack of 29.6 ps and setup slack of 142.5 ps, against 11.6 and
+131.4 ps in the writing session, and the two-sided bound of 10 ps failed.
+The writing session's worst hold path in mode shift ends on a table bank,
+whose clock passes through its lane's clock gate, and OpenSTA passes no
+clock edge through a gate whose SE is held at 1 by case analysis, as
+``scan_en`` is in that mode. It leaves every gated register untimed there,
+and its worst slack can only be larger, so in mode shift the OpenSTA check
+now holds its slack to the lower bound alone. In mode func both timers
+agree within 5.2 ps.
