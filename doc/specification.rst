@@ -802,6 +802,7 @@ Utilization placed, with the spares           51.0%            57.6%
 Utilization placed, without the spares        50.8%            57.4%
 Utilization routed, with the spares           51.8%            58.4%
 Utilization routed, without the spares        51.5%            58.2%
+Utilization added by the spares               0.22 points      0.24 points
 ``core_clk`` skew, release 1.0                24.4 ps at SS    31.4 ps at FF
 ``core_clk`` skew, with the spares            34.6 ps at FF    32.3 ps at SS
 Idle over full-load power, release 1.0        12.8%            12.7%
