@@ -787,8 +787,10 @@ The spare cells are placed after global placement and fixed before
 detailed placement, so repair, hold padding and the clock tree leave them
 where they are. Their figures are listed below, from layouts F7 (revision
 A) and RB4 (revision B), with those of release 1.0 (layouts F6 and RB3),
-which had no spare cells. Skew and idle power are the project's own
-checks, and skew is given at the corner where it is largest.
+which had no spare cells. Placed utilization is the flow's and routed
+utilization the sign-off command's (run SO7). Skew and idle power are the
+project's own checks, and skew is given at the corner where it is
+largest.
 
 ============================================  ===============  ===============
 Figure                                        Revision A       Revision B
@@ -800,8 +802,8 @@ Farthest placed cell from an island centre    21.8 um          21.0 um
 Bound held by the spare check                 24 um            24 um
 Utilization placed, with the spares           51.0%            57.6%
 Utilization placed, without the spares        50.8%            57.4%
-Utilization routed, with the spares           51.8%            58.4%
-Utilization routed, without the spares        51.5%            58.2%
+Utilization routed, with the spares           52.1%            58.8%
+Utilization routed, without the spares        51.9%            58.6%
 Utilization added by the spares               0.22 points      0.24 points
 ``core_clk`` skew, release 1.0                24.4 ps at SS    31.4 ps at FF
 ``core_clk`` skew, with the spares            34.6 ps at FF    32.3 ps at SS

@@ -56,3 +56,8 @@ F7,e726f29,final,3,78206,30.4,0,5.2,4,0,62734.1,"revision A with 96 spare island
 RB4,e726f29,final,3,80041,42.4,0,10.2,1,0,55632.1,"revision B from F7's scan netlist; own checks pass (placed 57.6%, skew 32.3 ps at SS, SLVT 6.28%, idle 14.4%, four-state, scan, spares within 21.0 um, 259 west and 427 east pins in place and 153 north moved down)"
 R7,ca440a3,"sign-off --only logic,layout,timing,decks,project,gatesim --record",3,78206,42.8,0,2.1,,0,62734.1,"edec on F7: every check passes but goals, which has no bench figure with the function group left out; 14 figures written to runs/signoff.csv"
 R7B,ca440a3,"sign-off --only logic,layout,timing,decks,project,gatesim --record",3,80041,52.2,0,9.2,,0,55632.1,"edec_revb on RB4: every check passes but goals (same cause); frozen logic and pin order pass; 13 figures written to runs/signoff.csv"
+P10,36412be,placement,3,,,,,,,62734.1,"release 1.0 rebuilt from a clone of its commit through synthesis and placement (4 threads): placed DEF byte for byte that of F6"
+V4,a206cac,views,3,,,,,,,,"hand-off views of F7 and RB4 (make views): both levels pass; with the check of b119ec5 revision A failed, as OpenSTA reads mode shift with 18 ps more hold slack than the writing session, since it leaves gated registers untimed there; pin tables of the integration notes unchanged"
+D5,b119ec5,sign-off --only drc,3,,,,,,0,,"DRC with seeds 2 and 3 on F7 and RB4: clean; with SO7 262 of 672 windows of F7 (72.7% of the signal wire) and 240 of 588 of RB4 (68.0%) drawn"
+SO7,b119ec5,sign-off --release,3,78206,42.8,0,2.1,4,0,62734.1,"release 1.1: make signoff from a clean checkout with the release bars (172 minutes); edec SIGNOFF PASS (29 passed) on F7 rebuilt byte for byte; record check equal to runs/signoff.csv; own checks pass but mixed throughput (pending)"
+SO7B,b119ec5,sign-off --release,3,80041,52.2,0,9.2,1,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed) on RB4 rebuilt byte for byte; frozen logic and pin order, own checks, spares and pin comparison pass"

@@ -8,12 +8,35 @@ returns literals and 40-bit sequence records in packet order on a 256-bit
 literal stream and a 128-bit sequence stream. A register-ring node on its
 own clock holds lane enables, error flags and counters. The block is
 implemented on ASAP7 at 0.9 GHz with nine SRAMs and about 65,000 cells
-(76,656 after layout), in two revisions of one scan netlist: revision A
+(78,206 after layout), in two revisions of one scan netlist: revision A
 (level `edec`, 278.316 x 233.280 um) and revision B (level `edec_revb`,
 278.316 x 207.360 um), which gives up a full-width strip along the north
-edge.
+edge. Both revisions carry 96 islands of spare cells (1,248 cells) in
+their base layers, so that a late change can be made in metal alone.
 
-![Revision A, layout F6: standard cells coloured by unit, with the SRAMs and the pins](runs/F6_units.png)
+![Revision A, layout F7: standard cells coloured by unit, with the spare cell islands, the SRAMs and the pins](runs/F7_units.png)
+
+## Releases
+
+Each release is one `make signoff` from a clean checkout of its commit
+with the sign-off command's release bars. The commits are tagged `v1.0`
+and `v1.1` where the repository carries its tags.
+
+| Version | Commit | Signed off by | Layouts | What changed |
+|---|---|---|---|---|
+| 1.0 | 36412be | SO6 ([record](runs/SO6_release.rst)) | F6, RB3 | First release of both revisions |
+| 1.1 | b119ec5 | SO7 ([record](runs/SO7_release.rst)) | F7, RB4 | 96 islands of spare cells in both revisions, their check in `make signoff` and CI; RTL and floorplan unchanged |
+
+Release 1.0 still builds from its commit: a clone of 36412be rebuilt its
+synthesis and placement (run P10), and the placed DEF is byte for byte
+layout F6's. The hand-off views of release 1.1 (run V4) were written with
+the check of commit a206cac, which holds OpenSTA's reading of mode shift's
+SDC to a lower bound; no file that `make signoff` reads changed after
+b119ec5. The lock check compares the
+sign-off limits with the locked copy that is kept outside the repository;
+in a checkout without that copy beside it, the check has nothing to
+compare and is not applicable, so each level passes one check fewer (28
+and 29 in place of 29 and 30 for release 1.0).
 
 ## Targets and results
 
@@ -21,53 +44,47 @@ The table gives each target of the specification against the figures of
 both revisions and the runs that made them. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
 something, and the sign-off figures of both levels are in
-[runs/signoff.csv](runs/signoff.csv). The figures come from commit
-36412be and run SO6, one `make signoff` from a clean checkout of that
-commit with the sign-off command's release bars, which built both
-revisions to GDS (layouts F6 and RB3), ran both sign-off levels and every
-own check ([runs/SO6_release.rst](runs/SO6_release.rst), excerpts of the
-reports in [runs/signoff_SO6/](runs/signoff_SO6/)). Every figure of SO6
-equals the one recorded earlier for the same layouts, revision A's in run
-SO4 and revision B's in run SO5.
+[runs/signoff.csv](runs/signoff.csv), written by runs R7 and R7B. The
+figures come from commit b119ec5 and run SO7, the release run of
+1.1, which built both revisions to GDS (layouts F7 and RB4), ran both
+sign-off levels and every own check
+([runs/SO7_release.rst](runs/SO7_release.rst), excerpts of the reports in
+[runs/signoff_SO7/](runs/signoff_SO7/)). The last column of figures is
+release 1.0's (run SO6), for comparison.
 
 Level `edec` (revision A) and level `edec_revb` (revision B) both passed
 the whole sign-off command with SIGNOFF PASS under the release bars in
-SO6. Every own check of both revisions passes except the throughput on
+SO7. Every own check of both revisions passes except the throughput on
 mixed page sizes, which stands in [signoff/pending](signoff/pending), so
 the block is **not signed off on that item**.
 
-Release 1.0 is commit 36412be, tagged `v1.0`. Run SO6 is its `make
-signoff` from a clean checkout, and `make views` in the same clone (run
-V3) wrote the hand-off views of both revisions. Later commits change only
-the run records, the README, the integration notes' list of runs and
-the script that counts DRC windows, none of which the build reads.
-
-| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | Run |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +38.4 ps | +51.7 ps | SO6 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps at FF | +9.3 ps at FF | SO6 |
-| Skew of core_clk registers | 80 ps | 22.9 ps (own check 24.4 ps) | 30.7 ps (own check 31.4 ps) | SO6 |
-| Clock insertion delay | recorded | 384 ps at SS in mode shift, 354 ps in func | 386 ps at SS in mode shift, 357 ps in func | SO6 |
-| Clock-pin slew at TT | 60 ps | 27.2 ps | 36.3 ps | SO6 |
-| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO6 |
-| Static IR drop per rail | 2% | 1.72% (12.0 mV) | 1.78% (12.5 mV); 2.09% on RB2 before the M8 change | SO6 |
-| Power on the sustained workload | recorded | 84.4 mW (62.5 mW in SRAMs) | 84.0 mW (62.6 mW in SRAMs) | SO6 |
-| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO6 |
-| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO6 |
-| Utilization | A 50%, B 56% | 49.9% at the floorplan, 50.8% placed, 51.9% routed | 56.2% at the floorplan, 57.4% placed, 58.5% routed | SO6 |
-| Revision B's logic and pin order | revision A's | - | frozen check passes | SO6 |
-| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | SO6, V3 |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows; 261 with seeds 2 and 3) | clean (DRC on 118 of 588 windows; 308 with seeds 2 to 5) | SO6, D2, D3, D4 |
-| SLVT share of cells | 32% | 2.16% | 4.15% | SO6 |
-| Idle over full-load standard-cell power | 15% | 12.8% | 12.7% | SO6 |
-| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops | 23 chains, 13,643 flip-flops | SO6 |
-| Control outputs after reset | none unknown | none unknown | none unknown | SO6 |
-| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO6 |
-| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO6 |
-| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO6, T1 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO6 |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO6 |
-| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 76,656 placed | 78,527 placed | SO6 |
+| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | Run | Release 1.0 (A / B) |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | SO7 | +38.4 / +51.7 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | SO7 | +4.2 / +9.3 ps |
+| Skew of core_clk registers | 80 ps | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | SO7 | 22.9 / 30.7 ps |
+| Clock insertion delay | recorded | 395 ps at SS in mode shift, 366 ps in func | 387 ps at SS in mode shift, 358 ps in func | SO7 | 384 / 386 ps in shift |
+| Clock-pin slew at TT | 60 ps | 27.4 ps | 30.1 ps | SO7 | 27.2 / 36.3 ps |
+| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO7 | pass / pass |
+| Static IR drop per rail | 2% | 1.72% (12.1 mV) | 1.67% (11.7 mV) | SO7 | 1.72% / 1.78% |
+| Power on the sustained workload | recorded | 85.0 mW (62.5 mW in SRAMs) | 84.7 mW (62.5 mW in SRAMs) | SO7 | 84.4 / 84.0 mW |
+| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO7 | same |
+| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO7 | same |
+| Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | SO7 | 51.9% / 58.5% routed |
+| Revision B's logic and pin order | revision A's | - | frozen check passes | SO7 | pass |
+| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | SO7 | same |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | SO7, D5 | clean |
+| SLVT share of cells | 32% | 2.88% | 6.28% | SO7 | 2.16% / 4.15% |
+| Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | SO7 | 12.8% / 12.7% |
+| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | SO7 | 23 chains |
+| Control outputs after reset | none unknown | none unknown | none unknown | SO7 | none |
+| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO7 | 24 of 24 |
+| Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | SO7 | none |
+| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO7 | 865 |
+| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO7, T1 | 716 |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO7 | same |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO7 | same |
+| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | SO7 | 76,656 / 78,527 placed |
 
 ## Status
 
@@ -75,15 +92,17 @@ Closed: the specification (doc/), the reference model and its cases, the
 RTL at three lanes with two pages in each output buffer, the self-checking
 testbench, constraints of modes func and shift, synthesis, the layout flow
 to GDS with 23 scan chains for both revisions, revision B laid out from
-revision A's scan netlist with its logic and pin order frozen, the
-hand-off views of both revisions with stand-alone SDC (`make views`, runs
-V2 and V3), the integration notes, the project's own checks (utilization, skew and
-insertion delay, SLVT share, idle power, four states, scan shift, mixed-page
-throughput with its bound, pins of revision B against revision A), each
-seen to fail on a bad input ([runs/checks.rst](runs/checks.rst)), the
-DRC draws of further seeds on both layouts, one `make signoff` from a
-clean checkout with SIGNOFF PASS on both levels under the release bars
-(SO6), release 1.0, and CI with coverage.
+revision A's scan netlist with its logic and pin order frozen, 96 islands
+of spare cells in both revisions with their own check, the hand-off views
+of both revisions with stand-alone SDC (`make views`, runs V2, V3 and V4), the
+integration notes, the project's own checks (utilization, skew and
+insertion delay, SLVT share, idle power, four states, scan shift, spare
+cells, mixed-page throughput with its bound, pins of revision B against
+revision A), each seen to fail on a bad input
+([runs/checks.rst](runs/checks.rst)), the DRC draws of further seeds on
+both layouts, one `make signoff` from a clean checkout with SIGNOFF PASS
+on both levels under the release bars for each release (SO6 and SO7),
+releases 1.0 and 1.1, and CI with coverage.
 
 Open, with its figure in [signoff/pending](signoff/pending): the throughput
 on mixed page sizes. The bench run `mixed` gives 716 symbols per 1,000
@@ -96,11 +115,18 @@ frozen (Carbondale-EDEC Specification, section 4.4). The block is **not
 signed off on this item**. Six mutants survive and are answered with the
 tests tried in [runs/F1_function.rst](runs/F1_function.rst) and
 [runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). The DRC check
-draws windows of the die, and 261 of revision A's 672 windows and 308 of
-revision B's 588 have been drawn, so the rest of each die has not been
-checked by the deck. The SRAM views are typical only, so the timing views
-and every figure at SS and FF rest on estimates at the SRAM pins
+draws windows of the die, and on release 1.1's layouts 262 of revision
+A's 672 windows (72.7% of its signal wire) and 240 of revision B's 588
+(68.0%) have been drawn, so the rest of each die has not been checked by
+the deck. The SRAM views are typical only, so the timing
+views and every figure at SS and FF rest on estimates at the SRAM pins
 ([doc/integration.rst](doc/integration.rst)).
+
+Weaknesses of release 1.1: the spare flip-flops, clocked on the ungated
+tree, take the idle ratio to 14.8% in revision A against the limit of
+15%, and hold at FF in revision A is met by 2.1 ps, so a metal change
+that adds clocked logic or loads an SRAM input has little room on either
+([runs/F7_spare_cells.rst](runs/F7_spare_cells.rst)).
 
 RTL freeze: the RTL is frozen at commit 8a11d93, and rtl/ has not changed
 since. The layout repair keeps the netlist's logic since commit df0d39c,
@@ -112,6 +138,7 @@ F5 and F6, [runs/F6_RB2_revisions.rst](runs/F6_RB2_revisions.rst)).
 `make ci` runs every check of a landing: the model tests, the case files,
 the bench with coverage and mutants through the sign-off command,
 synthesis, placement of both revisions, the floorplan check and its
+self-test, the spare cell check of both placed revisions and its
 self-test, the pin comparison of the two revisions and its self-test,
 equivalence of the placed netlist, and the early sign-off checks.
 `.ci/run` installs what it needs and calls `make ci`. `make signoff`
