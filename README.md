@@ -30,13 +30,15 @@ and `v1.1` where the repository carries its tags.
 Release 1.0 still builds from its commit: a clone of 36412be rebuilt its
 synthesis and placement (run P10), and the placed DEF is byte for byte
 layout F6's. The hand-off views of release 1.1 (run V4) were written with
-the check of commit a206cac, which holds OpenSTA's reading of mode shift's
-SDC to a lower bound; no file that `make signoff` reads changed after
-b119ec5. The lock check compares the
-sign-off limits with the locked copy that is kept outside the repository;
-in a checkout without that copy beside it, the check has nothing to
-compare and is not applicable, so each level passes one check fewer (28
-and 29 in place of 29 and 30 for release 1.0).
+the view check of commit a206cac, which holds OpenSTA's reading of mode
+shift's SDC to a lower bound. The commits after b119ec5 change only that
+check, the documents and the run records, none of which the layout, the
+sign-off runs or the own checks use.
+
+The lock check compares the sign-off limits with the locked copy that is
+kept outside the repository. In a checkout without that copy beside it,
+the check has nothing to compare and is not applicable, so each level
+passes one check fewer (28 and 29 in place of 29 and 30).
 
 ## Targets and results
 
