@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # bump_sources.py    Supply feed points of the bump model
 # ----------------------------------------------------------------------------
-"""Print the [power] sources of signoff/edec.toml from the M9 straps of a DEF.
+"""Print the [power] sources of signoff/edec_bumps.toml from the M9 straps of a DEF.
 
 Each rail's bumps stand on every second M9 strap of that rail, 50 um apart
 along it, and the VSS rows lie 25 um off the VDD rows. A bump is a row of
