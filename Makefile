@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/pictures.mk
 include flow/views.mk
 include flow/revb.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # ============================================================================

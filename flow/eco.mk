@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Metal-only ECO: patched sources, netlist and layouts
+# ----------------------------------------------------------------------------
+
+ECO_NUMBER   ?= 1
+ECO_NAME      = eco$(ECO_NUMBER)
+ECO_PATCH     = eco/$(ECO_NAME).patch
+ECO_EDITS     = $(CURDIR)/eco/$(ECO_NAME)_edits.txt
+ECO_SOURCE    = build/$(ECO_NAME)/src
+ECO_DESIGN    = $(ECO_SOURCE)/design.json
+ECO_SYNTH_DIR = build/$(ECO_NAME)/synth
+ECO_SIGNOFF   = signoff run signoff/edec_$(ECO_NAME).toml
+
+.PHONY: eco-source eco-synth eco-final eco-bench-signoff revb-eco-final eco-checks revb-eco-checks
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+# The released RTL and bench stay as they are. The patch is applied to a
+# copy, whose design.json names the copied files.
+eco-source: $(ECO_DESIGN)
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call content_stamp,$(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS),)
+
+$(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 -F0 --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) > $@
+
+eco_list = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join($(1)))')
+
+# Bench of the patched sources, as CI runs it
+eco-bench-signoff: $(ECO_DESIGN)
+	$(ECO_SIGNOFF) --only lock,design,bench
+
+# ============================================================================
+# Netlist of the patched RTL
+# ============================================================================
+# The ECO layout's netlist is proved against this one, which the layout
+# never reads.
+eco-synth: $(ECO_SYNTH_DIR)/edec.v
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
+	$(call content_stamp,$(ECO_DESIGN) $(ECO_SOURCE)/rtl/*.sv $(wildcard constraints/*.sdc) tools/synth.tcl,$(SYNTH_SDC))
+
+$(ECO_SYNTH_DIR)/edec.v: $(ECO_SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(ECO_SYNTH_DIR),$(SYNTH_SDC),$(call eco_list,d["files"]))
+
+# ============================================================================
+# ECO layout
+# ============================================================================
+# The ECO is a layout variant beside the base and starts from the base's
+# final database. Only the final report and the GDS merge run after it.
+ECO_RESULTS = $(LAYOUT_BUILD)/results/asap7/edec/$(ECO_NAME)
+ECO_REPORTS = $(LAYOUT_BUILD)/reports/asap7/edec/$(ECO_NAME)
+ECO_DB      = $(ECO_RESULTS)/6_1_fill.odb
+ECO_DEF     = $(ECO_RESULTS)/6_final.def
+ECO_GDS     = $(ECO_RESULTS)/6_final.gds
+ECO_FLOW    = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_NAME)
+
+eco-final: $(ECO_GDS) $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_paths.rpt
+
+$(LAYOUT_BUILD)/$(ECO_NAME).sha: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) $(ECO_EDITS) $(CURDIR)/flow/eco_spares.tcl,$(NUM_CORES))
+
+$(ECO_DB): $(LAYOUT_BUILD)/$(ECO_NAME).sha
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	  ECO_EDITS=$(ECO_EDITS) ECO_NUMBER=$(ECO_NUMBER)
+
+$(ECO_DEF): $(ECO_DB)
+	$(ECO_FLOW) do-6_report
+
+$(ECO_GDS): $(ECO_DEF)
+	$(ECO_FLOW) do-gds
+
+# Masks that the ECO changed, against the base's final DEF
+$(ECO_REPORTS)/eco_masks.rpt: $(ECO_DEF)
+	python3 scripts/eco_masks.py --base $(FINAL_DEF) --eco $(ECO_DEF) --lef $(word 1,$(PLATFORM_LEFS)) \
+	  --edits $(ECO_REPORTS)/eco_edits.rpt > $@.new
+	mv $@.new $@
+	cat $@
+
+# Paths through the changed nets at the slow and fast corners
+$(ECO_REPORTS)/eco_paths.rpt: $(ECO_DEF)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=6_9_eco_paths \
+	  ECO_EDIT_RECORD=$(ECO_REPORTS)/eco_edits.rpt ECO_PATHS=$@
+
+# ============================================================================
+# Revision B and the checks
+# ============================================================================
+revb-eco-final: $(REVB_NETLIST)
+	$(REVB_MAKE) eco-final
+
+# The own checks judge the ECO layout with the patched bench.
+ECO_CHECKS     = skew slvt power fourstate scan spares
+ECO_CHECK_VARS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_DIR=$(LAYOUT_BUILD)/checks_$(ECO_NAME) \
+                 CHECK_BENCH=$(ECO_SOURCE)/tb/edec_tb.sv CHECK_SPARES_USED=$(ECO_REPORTS)/eco_edits.rpt
+
+eco-checks: eco-check-layout-check $(addprefix eco-check-,$(ECO_CHECKS))
+
+revb-eco-checks: revb-eco-check-layout-check $(addprefix revb-eco-check-,$(ECO_CHECKS))
+
+# The floorplan check judges the ECO's final DEF, and the utilization of the
+# placement that the ECO keeps, since the target is the placed figure.
+eco-check-layout-check:
+	$(MAKE) --no-print-directory layout-check LAYOUT_CHECK_DEF=$(ECO_DEF) \
+	  LAYOUT_CHECK_ARGS="$(LAYOUT_CHECK_ARGS) --placed $(PLACED_DEF)"
+
+eco-check-%:
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARS)
+
+revb-eco-check-layout-check:
+	$(REVB_MAKE) eco-check-layout-check LAYOUT_CHECK_ARGS="$(REVB_LAYOUT_CHECK_ARGS)"
+
+revb-eco-check-%:
+	$(REVB_MAKE) eco-check-$*
