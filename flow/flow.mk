@@ -159,8 +159,10 @@ final-picture: $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(FINAL_DEF) \
 	  PICTURE_FILE=$(FINAL_PICTURE) $(PICTURE_TOOL) -threads $(NUM_CORES) -no_splash -no_init -exit $(CURDIR)/flow/picture.tcl
 
+LAYOUT_CHECK_DEF ?= $(PLACED_DEF)
+
 layout-check: $(PLACED_DEF)
-	python3 $(CURDIR)/scripts/check_floorplan.py --def $(PLACED_DEF) \
+	python3 $(CURDIR)/scripts/check_floorplan.py --def $(LAYOUT_CHECK_DEF) \
 	  --config $(CURDIR)/flow/config.mk $(addprefix --lef ,$(PLATFORM_LEFS)) $(LAYOUT_CHECK_ARGS)
 
 layout-check-selftest: $(PLACED_DEF)

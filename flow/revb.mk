@@ -86,9 +86,10 @@ revb-check-%:
 # West and east pins stay where revision A has them; north pins keep their
 # x and order and move down with the edge.
 # The pins are placed with the floorplan, so CI compares the placed DEFs
-# (PIN_STAGE=placed).
+# (PIN_STAGE=placed). PIN_STAGE=eco1 compares the ECO layouts.
 PIN_STAGE ?= final
-pin_def    = $(if $(filter placed,$(PIN_STAGE)),$(1)/edec_placed.def,$(1)/results/asap7/edec/base/6_final.def)
+pin_def    = $(if $(filter placed,$(PIN_STAGE)),$(1)/edec_placed.def,$(1)/results/asap7/edec/$(if \
+               $(filter eco%,$(PIN_STAGE)),$(PIN_STAGE),base)/6_final.def)
 
 PIN_COMPARE = python3 scripts/compare_pins.py --reference $(call pin_def,$(REVA_BUILD)) \
                 --revised $(call pin_def,$(REVB_BUILD))

@@ -319,7 +319,7 @@ def core_box(design, settings):
     return core, row_box
 
 
-def check_outline(report, design, masters, settings, target_utilization, target_aspect):
+def check_outline(report, design, masters, settings, target_utilization, target_aspect, placed=None):
     dbu = design["dbu"]
     core, row_box = core_box(design, settings)
     width = (core[2] - core[0]) / dbu
@@ -327,9 +327,10 @@ def check_outline(report, design, masters, settings, target_utilization, target_
     report.add("outline: rows inside core", row_box[0] >= core[0] and row_box[1] >= core[1]
                and row_box[2] <= core[2] and row_box[3] < core[3],
                f"core {width:.3f} x {height:.3f} um")
+    # The target is the placed design's, before the tree and repair add cells.
     cell_area = 0.0
     macro_area = 0.0
-    for component in design["components"].values():
+    for component in (placed or design)["components"].values():
         master = masters.get(component.master)
         if master is None:
             raise CheckError(f"no LEF for {component.master}")
@@ -341,7 +342,8 @@ def check_outline(report, design, masters, settings, target_utilization, target_
     utilization = (cell_area + macro_area) / (width * height)
     report.add("outline: utilization", abs(utilization - target_utilization) <= UTILIZATION_TOLERANCE,
                f"{utilization:.3f} ({cell_area:.1f} um2 cells, {macro_area:.1f} um2 macros, "
-               f"{width * height:.1f} um2 core), target {target_utilization} +- {UTILIZATION_TOLERANCE}")
+               f"{width * height:.1f} um2 core{', as placed' if placed else ''}), "
+               f"target {target_utilization} +- {UTILIZATION_TOLERANCE}")
     if target_aspect:
         aspect = width / height
         report.add("outline: aspect", abs(aspect - target_aspect) <= ASPECT_TOLERANCE,
@@ -579,9 +581,10 @@ class Netlist:
         return None
 
     def reached(self, net):
-        # The loads of a net, also through the buffers and the inverter
-        # pairs that repair put in. A load behind an odd count of inverters
-        # is returned as inverted, so that it breaks a chain.
+        # The loads of a net, also through the buffers, hold delay cells
+        # (HB) and inverter pairs that repair put in. A load behind an odd
+        # count of inverters is returned as inverted, so that it breaks a
+        # chain.
         found = []
         pending = [(net, 0)]
         seen = set()
@@ -598,7 +601,7 @@ class Netlist:
                 inputs = [p for p, d in pins.items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
                 outputs = [p for p, d in pins.items() if d["direction"] == "OUTPUT"]
                 name = self.master(component).name
-                if len(inputs) == 1 and len(outputs) == 1 and name.startswith(("BUF", "INV")):
+                if len(inputs) == 1 and len(outputs) == 1 and name.startswith(("BUF", "INV", "HB")):
                     pending.append((self.net_of.get((component, outputs[0])),
                                     inverted ^ int(name.startswith("INV"))))
                 else:
@@ -690,14 +693,15 @@ def check_scan(report, design, masters):
 # ============================================================================
 # Run
 # ============================================================================
-def run(def_path, settings_path, lef_paths, target_utilization, target_aspect):
+def run(def_path, settings_path, lef_paths, target_utilization, target_aspect, placed_path=None):
     report = Report()
     try:
         settings = read_settings(settings_path)
         masters = read_lef(lef_paths)
         design = read_def(def_path)
+        placed = read_def(placed_path) if placed_path else None
         check_settings(report, settings, target_utilization, target_aspect)
-        core = check_outline(report, design, masters, settings, target_utilization, target_aspect)
+        core = check_outline(report, design, masters, settings, target_utilization, target_aspect, placed)
         roles = check_macros(report, design, masters, settings, core)
         check_keepouts(report, design, masters, settings, roles)
         check_pins(report, design)
@@ -772,6 +776,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT, help="0 leaves the aspect unchecked")
+    parser.add_argument("--placed", metavar="DEF", help="placed design whose utilization is judged, "
+                        "where --def is a later stage")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting given on the command line, over the file's")
     parser.add_argument("--self-test", metavar="FOLDER")
@@ -783,7 +789,7 @@ def main():
         OVERRIDES[name] = value
     if args.self_test:
         return self_test(args.def_path, args.config, args.lef, args.self_test, args.utilization, args.aspect)
-    report = run(args.def_path, args.config, args.lef, args.utilization, args.aspect)
+    report = run(args.def_path, args.config, args.lef, args.utilization, args.aspect, args.placed)
     failed = report.failed()
     print(f"{len(report.results) - sum(1 for r in report.results if not r[1])} passed, "
           f"{sum(1 for r in report.results if not r[1])} failed")

@@ -281,7 +281,7 @@ def check_placed(report, design, masters, spares):
                + listed(unplaced | outside))
 
 
-def check_inputs(report, design, masters, settings, spares):
+def check_inputs(report, design, masters, settings, spares, used):
     tie = setting(settings, "SPARE_TIE_CELL")
     tie_pin = setting(settings, "SPARE_TIE_PIN")
     clock_pin = setting(settings, "SPARE_CLOCK_PIN")
@@ -319,7 +319,10 @@ def check_inputs(report, design, masters, settings, spares):
             continue
         for pin in inputs_of(master, clock_pin):
             net = pin_net.get((name, pin))
-            if net not in tie_nets or island_of(tie_nets[net]) != island_of(name):
+            if name in used:
+                if net is None or net in tie_nets:
+                    problems.append(f"{name} {pin} on {net or 'no net'}, though the ECO uses it")
+            elif net not in tie_nets or island_of(tie_nets[net]) != island_of(name):
                 problems.append(f"{name} {pin} on {net or 'no net'}, not a tie net of its island")
             else:
                 tied += 1
@@ -339,17 +342,46 @@ def check_inputs(report, design, masters, settings, spares):
                f"{len(problems)} faults" + listed(problems))
 
 
-def check_outputs(report, design, masters, settings, spares):
+def check_outputs(report, design, masters, settings, spares, used):
     tie = setting(settings, "SPARE_TIE_CELL")
-    used = []
+    driving = []
+    open_outputs = []
     for name, component in spares.items():
         if component.master == tie or component.master not in masters:
             continue
         for pin in outputs_of(masters[component.master]):
             net = design["pin_net"].get((name, pin))
             if net is not None and len(design["nets"][net]) > 1:
-                used.append(f"{name} {pin} on {net}")
-    report.add("spares: outputs open", not used, f"{len(used)} spare outputs on a net with other pins" + listed(used))
+                if name not in used:
+                    driving.append(f"{name} {pin} on {net}")
+            elif name in used:
+                open_outputs.append(f"{name} {pin}")
+    report.add("spares: outputs open", not driving, f"{len(driving)} spare outputs on a net with other pins"
+               + (f", besides the {len(used)} that the ECO uses" if used else "") + listed(driving))
+    if used:
+        unknown = used - set(spares)
+        report.add("spares: used exactly as the ECO lists", not (open_outputs or unknown),
+                   f"{len(used)} listed, {len(unknown)} not in the design, {len(open_outputs)} with an open output"
+                   + listed(open_outputs + sorted(unknown)))
+
+
+def read_used(path):
+    """Spare names, the second column of the ECO's edit record up to its first blank line."""
+    names = set()
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines or not lines[0].split()[:2] == ["register", "spare"]:
+        raise CheckError(f"{path}: no edit record header")
+    for line in lines[1:]:
+        if not line.strip():
+            break
+        fields = line.split()
+        if len(fields) < 2 or not fields[1].startswith(PREFIX):
+            raise CheckError(f"{path}: line not understood: {line}")
+        names.add(fields[1])
+    if not names:
+        raise CheckError(f"{path}: no spare listed")
+    return names
 
 
 def check_reach(report, design, masters, settings, spares):
@@ -431,9 +463,10 @@ def write_list(path, design, spares):
                          f"{island_of(name) or '-'}\n")
 
 
-def run(def_path, settings_path, lef_paths, list_path=None):
+def run(def_path, settings_path, lef_paths, list_path=None, used_path=None):
     report = Report()
     try:
+        used = read_used(used_path) if used_path else set()
         settings = read_settings(settings_path)
         masters = read_lef(lef_paths)
         design = read_def(def_path)
@@ -442,8 +475,8 @@ def run(def_path, settings_path, lef_paths, list_path=None):
             write_list(list_path, design, spares)
         check_present(report, design, masters, settings)
         check_placed(report, design, masters, spares)
-        check_inputs(report, design, masters, settings, spares)
-        check_outputs(report, design, masters, settings, spares)
+        check_inputs(report, design, masters, settings, spares, used)
+        check_outputs(report, design, masters, settings, spares, used)
         islands, cell_area, cell_count = check_reach(report, design, masters, settings, spares)
         print_summary(design, masters, settings, spares, islands, cell_area, cell_count)
     except (CheckError, OSError, ValueError, KeyError, IndexError, ZeroDivisionError) as error:
@@ -453,7 +486,7 @@ def run(def_path, settings_path, lef_paths, list_path=None):
 
 # Each bad input is the final design with one fault on the first spare
 # logic cell; the check must fail it on the item named.
-def self_test(def_path, settings_path, lef_paths, folder):
+def self_test(def_path, settings_path, lef_paths, folder, used_path=None):
     settings = read_settings(settings_path)
     masters = read_lef(lef_paths)
     tie = setting(settings, "SPARE_TIE_CELL")
@@ -461,10 +494,12 @@ def self_test(def_path, settings_path, lef_paths, folder):
     with open(def_path) as stream:
         text = stream.read()
     nets_at = text.find("\nNETS ")
+    used = read_used(used_path) if used_path else set()
     spare = None
     for match in re.finditer(r"^ +- (spare_\S+) (\S+) .*\n", text, re.MULTILINE):
         master = masters.get(match.group(2))
-        if match.group(2) != tie and master and outputs_of(master) and inputs_of(master, clock_pin):
+        if (match.group(2) != tie and master and outputs_of(master) and inputs_of(master, clock_pin)
+                and match.group(1) not in used):
             spare = match
             break
     if spare is None or nets_at < 0:
@@ -495,10 +530,22 @@ def self_test(def_path, settings_path, lef_paths, folder):
         print(f"FAIL self-test: no signal net or no tied input of {name} found")
         return 1
 
+    # With an ECO, one of its spares is left with an open output
+    for used_name in sorted(used):
+        match = re.search(r"^ +- " + re.escape(used_name) + r" (\S+) ", text, re.MULTILINE)
+        used_master = masters.get(match.group(1)) if match else None
+        if used_master and outputs_of(used_master):
+            faults.append((f"{used_name} output opened", "spares: used exactly as the ECO lists",
+                           text.replace(f" ( {used_name} {outputs_of(used_master)[0]} )", "")))
+            break
+    if used and len(faults) != 4:
+        print("FAIL self-test: no spare of the ECO found in the design")
+        return 1
+
     # An item that already fails on the given design must read differently
     # on the bad copy, so that a fault of the design does not hide a miss.
     print(f"--- given design ({def_path})")
-    given = {result[0]: result[2] for result in run(def_path, settings_path, lef_paths).results}
+    given = {result[0]: result[2] for result in run(def_path, settings_path, lef_paths, None, used_path).results}
     os.makedirs(folder, exist_ok=True)
     caught = 0
     for label, item, bad_text in faults:
@@ -506,7 +553,7 @@ def self_test(def_path, settings_path, lef_paths, folder):
         with open(path, "w") as stream:
             stream.write(bad_text)
         print(f"--- bad input: {label} ({path})")
-        report = run(path, settings_path, lef_paths)
+        report = run(path, settings_path, lef_paths, None, used_path)
         failed = {result[0]: result[2] for result in report.results if not result[1]}
         hit = item in failed and failed[item] != given.get(item)
         caught += hit
@@ -523,6 +570,7 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting given on the command line, over the file's")
     parser.add_argument("--list", metavar="FILE", help="spare cells with their places and islands")
+    parser.add_argument("--used", metavar="FILE", help="edit record of an ECO, whose spares are in use")
     parser.add_argument("--self-test", metavar="FOLDER")
     args = parser.parse_args()
     for item in args.set:
@@ -531,8 +579,8 @@ def main():
             parser.error(f"--set {item}: NAME=VALUE expected")
         OVERRIDES[name] = value
     if args.self_test:
-        return self_test(args.def_path, args.config, args.lef, args.self_test)
-    report = run(args.def_path, args.config, args.lef, args.list)
+        return self_test(args.def_path, args.config, args.lef, args.self_test, args.used)
+    report = run(args.def_path, args.config, args.lef, args.list, args.used)
     failed = sum(1 for r in report.results if not r[1])
     print(f"SPARES {'FAIL' if failed else 'PASS'}: {len(report.results) - failed} passed, {failed} failed")
     return 1 if failed else 0

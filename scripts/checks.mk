@@ -9,6 +9,7 @@ CHECK_RESULTS   ?= build/layout/results/asap7/edec/base
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 CHECK_SDC       ?= constraints/edec_func.sdc
 CHECK_CHAINS    ?= 23
+CHECK_BENCH     ?= tb/edec_tb.sv
 
 # Limits of the specification
 CHECK_SKEW_PS   = 80
@@ -88,7 +89,7 @@ check-slvt:
 # ============================================================================
 # The workload runs once to find its busy and idle windows, then once for
 # each window with a dump of that window alone.
-POWER_SIM_FILES = $(CHECK_SIM_MODELS) $(CHECK_POWER_NETLIST) tb/edec_tb.sv tests/edec_power_window.sv
+POWER_SIM_FILES = $(CHECK_SIM_MODELS) $(CHECK_POWER_NETLIST) $(CHECK_BENCH) tests/edec_power_window.sv
 POWER_RUN       = $(call simulate_netlist,edec_power_window,$(POWER_SIM_FILES),+test=workload)
 
 check-power: export POWER_DESIGN       = $(CHECK_POWER_DB)
@@ -139,10 +140,11 @@ check-scan: $(CHECK_CELLS)
 # Spare cells
 # ============================================================================
 # CI judges the placed design, in which the spare flip-flops still hang on
-# the clock port's net.
+# the clock port's net. After an ECO, the spares that its edit record lists
+# must be in use and all others unused.
 CHECK_SPARES_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPARES      = python3 scripts/check_spares.py --def $(CHECK_SPARES_DEF) --config flow/config.mk \
-                      $(addprefix --lef ,$(CHECK_LEFS))
+                      $(addprefix --lef ,$(CHECK_LEFS)) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 check-spares:
 	scripts/run_check.sh $(CHECK_DIR)/spares/spares.log SPARES $(CHECK_SPARES) \
