@@ -123,9 +123,13 @@ def number(word, name):
 class SignalWire:
     """Length of the NETS wiring of a DEF in each cell of the window grid."""
 
-    def __init__(self, path, total):
+    def __init__(self, path, total, watch=None):
         self.path = path
         self.total = total
+        self.watch = set(watch or ())
+        self.watched = collections.defaultdict(float)
+        self.found = set()
+        self.current = None
         self.units = None
         self.die = None
         self.cells = collections.defaultdict(float)
@@ -194,7 +198,10 @@ class SignalWire:
             if word != "-":
                 raise ValueError(f"net expected, found '{word}'")
             name = next(words)
+            self.current = name
             self.nets += 1
+            if name in self.watch:
+                self.found.add(name)
 
             # Connections
             word = next(words)
@@ -308,6 +315,8 @@ class SignalWire:
             column = min(self.columns - 1, int((x - left) / self.width))
             row = min(self.rows - 1, int((y - bottom) / self.height))
             self.cells[(column, row)] += (last - first) * length
+            if self.current in self.watch:
+                self.watched[(column, row)] += (last - first) * length
 
     def microns(self, cells=None):
         """Wire length in um, of the given grid cells or of the whole die."""
@@ -322,8 +331,11 @@ class SignalWire:
 # Survey of runs
 # ============================================================================
 
-def survey(runs, design_path, klayout_db):
-    """Lines to print, and (drawn cells, total, wire) of the runs together."""
+def survey(runs, design_path, klayout_db, watch=None, drawn_by=None):
+    """Lines to print, and (drawn cells, total, wire) of the runs together.
+
+    With watch, the wire of those nets is kept by grid cell as well, and
+    drawn_by gets the runs that drew each cell."""
     lines = []
     grids = {run: grid_of(run) for run in runs}
     totals = {total for _, total in grids.values()}
@@ -333,7 +345,7 @@ def survey(runs, design_path, klayout_db):
 
     wire = None
     if design_path:
-        wire = SignalWire(design_path, total)
+        wire = SignalWire(design_path, total, watch)
         lines.append(f"{design_path}: {wire.nets} nets, {wire.routed} routed, {wire.segments} segments, "
                      f"{wire.vias} vias and {wire.patches} RECT patches read, split over "
                      f"{wire.columns} x {wire.rows} windows; vias, patches and extensions count zero "
@@ -360,7 +372,37 @@ def survey(runs, design_path, klayout_db):
         line = f"{run}: {drawn} of {total} windows, {len(cells - seen)} not drawn by the runs before it"
         lines.append(line + (share(wire, cells) if wire else ""))
         seen |= cells
+        if drawn_by is not None:
+            for cell in cells:
+                drawn_by.setdefault(cell, []).append(run)
     return lines, seen, total, wire
+
+
+def watched_windows(wire, drawn_by):
+    """Lines on the windows that hold the watched nets' wire, and the count
+    of those that no run drew."""
+    lines = []
+    missing = sorted(wire.watch - wire.found)
+    if missing:
+        raise ValueError(f"{wire.path}: nets not in NETS: {' '.join(missing[:5])}")
+    if not wire.watched:
+        raise ValueError(f"{wire.path}: the nets {' '.join(sorted(wire.watch)[:5])} have no routed segment")
+    undrawn = 0
+    for cell in sorted(wire.watched):
+        runs = drawn_by.get(cell, [])
+        undrawn += not runs
+        lines.append(f"window {cell[0]},{cell[1]}: {wire.watched[cell] / wire.units:.1f} um of the nets' wire, "
+                     + (f"drawn by {', '.join(runs)}" if runs else "NOT DRAWN"))
+    return lines, undrawn
+
+
+def read_watch(path):
+    """Nets of an ECO's edit record, from its line of rerouted nets."""
+    with open(path) as stream:
+        found = re.search(r"^rerouted nets: (.+)$", stream.read(), re.MULTILINE)
+    if not found:
+        raise ValueError(f"{path}: no line of rerouted nets")
+    return set(found.group(1).split())
 
 
 def outline(box):
@@ -447,6 +489,17 @@ def self_test(folder, klayout_db):
         print(f"WINDOWS self-test wire {name}: {figures[name]:.3f} um, by hand {expected:.3f} um, "
               + ("agrees" if agrees else "differs"))
 
+    # Windows of chosen nets: net b lies in a drawn window, net a also in
+    # two that no run drew
+    for nets, expected in (({"b"}, 0), ({"a"}, 2)):
+        drawn_by = {}
+        _, _, _, watched = survey(runs, good_path, klayout_db, nets, drawn_by)
+        _, undrawn = watched_windows(watched, drawn_by)
+        agrees = undrawn == expected
+        failures += not agrees
+        print(f"WINDOWS self-test nets {' '.join(sorted(nets))}: {undrawn} windows not drawn, by hand {expected}, "
+              + ("agrees" if agrees else "differs"))
+
     # Bad inputs
     bad_inputs = [
         ("ROUTED point without y", "( 25000 * ) VIA23", "( 25000 ) VIA23"),
@@ -498,10 +551,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("runs", nargs="*", help="output folders of sign-off runs with a drc check")
     parser.add_argument("--def", dest="design", metavar="FINAL.def", help="routed DEF that the runs read")
+    parser.add_argument("--nets", metavar="EDIT_RECORD", help="an ECO's edit record: every window that holds "
+                        "wire of its rerouted nets must be drawn")
     parser.add_argument("--self-test", metavar="FOLDER", help="check against a probe die written to FOLDER")
     args = parser.parse_args()
     if not args.runs and not args.self_test:
         parser.error("give the run folders or --self-test")
+    if args.nets and not args.design:
+        parser.error("--nets needs --def")
     try:
         import klayout.db as klayout_db
     except ImportError as error:
@@ -510,12 +567,21 @@ def main():
     try:
         if args.self_test:
             return self_test(args.self_test, klayout_db)
-        lines, seen, total, wire = survey(args.runs, args.design, klayout_db)
+        drawn_by = {}
+        watch = read_watch(args.nets) if args.nets else None
+        lines, seen, total, wire = survey(args.runs, args.design, klayout_db, watch, drawn_by)
+        undrawn = 0
+        if watch:
+            watched_lines, undrawn = watched_windows(wire, drawn_by)
+            lines += watched_lines
     except (OSError, ValueError, KeyError) as error:
         print(f"WINDOWS FAIL: {error}")
         return 1
     for line in lines:
         print(line)
+    if undrawn:
+        print(f"WINDOWS FAIL: {undrawn} windows that hold the ECO's nets were not drawn")
+        return 1
     print(f"WINDOWS PASS: {len(seen)} of {total} windows drawn over {len(args.runs)} runs"
           + (share(wire, seen) if wire else ""))
     return 0
