@@ -34,6 +34,9 @@ step "case files"         make cases-check
 # Bench, coverage and mutants on the RTL
 step "sign-off function"  make bench-signoff
 
+# ECO 1: the patched RTL and bench
+step "ECO 1 bench"        make eco-bench-signoff
+
 # Synthesis through global placement
 step "synthesis"          make synth
 step "placement"          make place layout-picture
