@@ -38,11 +38,13 @@ help:
 	@echo "make early         sign-off's early checks on the placed layout"
 	@echo "make final         layout through GDS"
 	@echo "make checks        the project's own checks on the final layout"
-	@echo "make views         hand-off views of both revisions into build/views"
+	@echo "make views         hand-off views of both revisions and both ECO layouts into build/views"
 	@echo "make revb-final    revision B through GDS, from revision A's scan netlist"
 	@echo "make revb-checks   the own checks on revision B"
 	@echo "make pin-compare   revision B's pins against revision A's"
-	@echo "make signoff       both revisions, both sign-off runs and every own check"
+	@echo "make eco-final     ECO 1 layout of revision A (revb-eco-final: revision B)"
+	@echo "make eco-checks    the own checks on the ECO layout (revb-eco-checks: revision B)"
+	@echo "make signoff       all four levels, their sign-off runs and every own check"
 
 # ============================================================================
 # Model and cases
@@ -103,9 +105,10 @@ early: $(PLACED_DEF)
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-# Both revisions to GDS, the whole sign-off run of each level and every own
-# check, with a summary line for each
-SIGNOFF_ARGS ?= -j 4
+# All four levels to GDS, the whole sign-off run of each and every own
+# check, with a summary line for each. The two revisions run side by side,
+# so each sign-off run takes a share of the cores.
+SIGNOFF_ARGS ?= -j 7
 
 signoff:
 	scripts/signoff_all.sh $(SIGNOFF_ARGS)
@@ -114,4 +117,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/edec build/layout build/signoff
+	rm -rf build/edec build/eco1 build/layout build/layout_revb build/signoff
