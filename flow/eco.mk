@@ -11,7 +11,7 @@ ECO_DESIGN    = $(ECO_SOURCE)/design.json
 ECO_SYNTH_DIR = build/$(ECO_NAME)/synth
 ECO_SIGNOFF   = signoff run signoff/edec_$(ECO_NAME).toml
 
-.PHONY: eco-source eco-synth eco-final eco-bench-signoff revb-eco-final eco-checks revb-eco-checks
+.PHONY: eco-source eco-synth eco-final eco-bench-signoff revb-eco-final eco-checks revb-eco-checks eco-picture
 
 # ============================================================================
 # Patched sources
@@ -121,3 +121,14 @@ revb-eco-check-layout-check:
 
 revb-eco-check-%:
 	$(REVB_MAKE) eco-check-$*
+
+# Picture of the rerouted nets and the spares in use
+ECO_PICTURE ?= $(LAYOUT_BUILD)/edec_$(ECO_NAME).png
+
+eco-picture:
+	@test -f $(ECO_DEF) || { echo "eco-picture: $(ECO_DEF) is missing"; exit 1; }
+	rm -f $(ECO_PICTURE)
+	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(ECO_DEF) PICTURE_FILE=$(ECO_PICTURE) \
+	  ECO_EDIT_RECORD=$(ECO_REPORTS)/eco_edits.rpt \
+	  PICTURE_TITLE="ECO 1 in $(call picture_source,$(ECO_DEF))" \
+	  $(picture_tool) $(CURDIR)/flow/eco_picture.tcl
