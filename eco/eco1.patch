@@ -35,16 +35,20 @@
    bit      epoch_lanes_unknown;
    bit      epoch_flags_cleared;
    logic [LANES-1:0] flags_expected;
-@@ -927,7 +927,7 @@
+@@ -927,8 +927,10 @@
  
    logic [LANES-1:0] lane_enable;
  
 -  // Lanes with a known page, for pairing lane_done pulses with packets
-+  // Lanes with a known page, for pairing lane_done changes with packets
-   int      lane_queue [LANES][$];
+-  int      lane_queue [LANES][$];
++  // Packets with a known lane in order, for pairing lane_done changes with
++  // packets. One flat queue, because Verilator 5.046 loses entries of an
++  // array of queues once one of them holds two.
++  int      lane_packets [$];
    bit      lanes_strict;
  
-@@ -953,11 +953,11 @@
+   function automatic int new_packet(int page, int lane);
+@@ -953,11 +955,11 @@
      return packet_lit_end[packet] != 0 && packet_seq_end[packet] != 0;
    endfunction
  
@@ -58,7 +62,16 @@
      return total;
    endfunction
  
-@@ -1401,49 +1401,240 @@
+@@ -1045,7 +1047,7 @@
+     order_queue[LITERAL].push_back(packet);
+     order_queue[RECORD].push_back(packet);
+     if (packet_lane[packet] >= 0)
+-      lane_queue[packet_lane[packet]].push_back(packet);
++      lane_packets.push_back(packet);
+     else
+       epoch_lanes_unknown = 1'b1;
+   endtask
+@@ -1401,49 +1403,259 @@
    endtask
  
    // ==========================================================================
@@ -79,12 +92,21 @@
 -    int pulses;
 +  localparam int NO_INTERVAL = 32'h7FFF_FFFF;
 +
++  // Lanes 0 and 1 end a rejected one-beat page seven cycles after its
++  // descriptor, and are free for a descriptor in that cycle
++  localparam int REJECT_SPACING = 7;
++
++  // Descriptor spacings swept
++  localparam int SWEEP_FIRST = 4;
++  localparam int SWEEP_LAST  = 9;
++
 +  // Shortest spacing of two page ends of one lane: a page that a descriptor
 +  // rule rejects, loaded at once into a lane that has just ended
 +  function automatic int end_spacing(int lane);
 +    return lane == 2 ? 8 : 7;
 +  endfunction
-+
+ 
+-    if (!core_judge)
 +  task automatic page_end(int lane);
 +    int     packet;
 +    int     ends;
@@ -106,20 +128,22 @@
 +    // A page that ended at the edge before the core reset asserted belongs
 +    // to the discarded epoch
 +    if (!core_rst_n)
-+      return;
- 
--    if (!core_judge)
+       return;
++
 +    epoch_ends[lane]++;
 +    last_progress_cycle = core_cycle;
 +    ends = epoch_end_total();
 +    if (ends > epoch_accepted)
 +      fail($sformatf("lane_done[%0d] page end %0d with only %0d pages loaded",
 +                     lane, ends, epoch_accepted));
-+    if (lane_queue[lane].size() != 0) begin
-+      // Read and delete instead of pop_front, which returns a stale entry
-+      // in Verilator 5.046 when the array of queues has three elements
-+      packet = lane_queue[lane][0];
-+      lane_queue[lane].delete(0);
++    packet = -1;
++    for (int i = 0; i < lane_packets.size(); i++)
++      if (packet_lane[lane_packets[i]] == lane) begin
++        packet = lane_packets[i];
++        lane_packets.delete(i);
++        break;
++      end
++    if (packet >= 0) begin
 +      packet_done_cycle[packet] = core_cycle;
 +      if (page_error(packet_page[packet]))
 +        flags_expected[lane] = 1'b1;
@@ -131,7 +155,7 @@
 +  task automatic watch_lane_done();
 +    if (!core_judge) begin
 +      lane_done_previous = lane_done;
-       return;
++      return;
 +    end
      if ($isunknown(lane_done)) begin
        fail("lane_done unknown");
@@ -288,6 +312,14 @@
 +    return -1;
 +  endfunction
 +
++  // Lane with a page end taken by exactly one ring edge so far, or -1
++  function automatic int receiver_end_sampled();
++    foreach (pending_edges[i])
++      if (pending_edges[i] == 1)
++        return pending_lane[i];
++    return -1;
++  endfunction
++
 +  // Waits until every page end has reached the receiver, then compares its
 +  // count with the page ends seen on the core side since the last check
 +  int receiver_checked_ends [LANES];
@@ -326,7 +358,7 @@
    endtask
  
    // ==========================================================================
-@@ -1744,7 +1935,7 @@
+@@ -1744,7 +1956,7 @@
      longint sum_seen     [COUNTERS];
      int     page;
      int     lane;
@@ -335,7 +367,7 @@
  
      take_snapshot();
      read_counters();
-@@ -1761,9 +1952,9 @@
+@@ -1761,9 +1973,9 @@
        sum_seen[i]     = 0;
      end
  
@@ -348,7 +380,7 @@
  
      foreach (epoch_packets[i]) begin
        page = packet_page[epoch_packets[i]];
-@@ -1795,10 +1986,10 @@
+@@ -1795,10 +2007,10 @@
      for (int k = 0; k < LANES; k++) begin
        for (int i = 0; i < COUNTERS; i++)
          sum_seen[i] += counter_value[k][i];
@@ -363,7 +395,7 @@
          fail($sformatf("%s: lane %0d never held a page but counts %0d busy cycles",
                         where, k, counter_value[k][COUNTER_BUSY]));
        if (!epoch_lanes_unknown) begin
-@@ -1829,8 +2020,9 @@
+@@ -1829,8 +2041,9 @@
        fail($sformatf("%s: busy counters sum to %0d, more than the %0d cycles pages were in the block",
                       where, sum_seen[COUNTER_BUSY], sum_expected[COUNTER_BUSY]));
      note($sformatf("%s: counters checked, %0d pages, %0d literals, %0d sequences, %0d errors, %0d busy",
@@ -374,16 +406,21 @@
    endtask
  
    // ==========================================================================
-@@ -1845,7 +2037,7 @@
+@@ -1844,10 +2057,9 @@
+     epoch_lanes_unknown = 1'b0;
      epoch_flags_cleared = 1'b0;
      flags_expected  = '0;
-     for (int k = 0; k < LANES; k++) begin
+-    for (int k = 0; k < LANES; k++) begin
 -      epoch_pulses[k] = 0;
+-      lane_queue[k].delete();
+-    end
++    for (int k = 0; k < LANES; k++)
 +      epoch_ends[k] = 0;
-       lane_queue[k].delete();
-     end
++    lane_packets.delete();
      for (int s = 0; s < 2; s++) begin
-@@ -1990,9 +2182,9 @@
+       order_queue[s].delete();
+       order_beat[s]      = 0;
+@@ -1990,9 +2202,9 @@
      lanes_used  = 0;
      per_lane    = "";
      for (int k = 0; k < LANES; k++) begin
@@ -395,7 +432,22 @@
      end
      note($sformatf("workload pages per lane%s, %0d lanes used", per_lane, lanes_used));
      note($sformatf("decode work %0d cycles, %0d percent of %0d lanes over the busy window",
-@@ -2104,16 +2296,21 @@
+@@ -2051,6 +2263,14 @@
+     int           page;
+     int           expected;
+     logic [255:0] descriptor;
++    int           rejected;
++    int           first;
++    int           second;
++    int           lane;
++    string        spacing;
++    string        second_in;
++    string        intervals;
++    logic [LANES-1:0] enables;
+ 
+     load_suite(SUITE_MALFORMED);
+     load_suite(SUITE_BASIC);
+@@ -2104,16 +2324,64 @@
      end
      check_counters("empty sections");
  
@@ -413,12 +465,55 @@
      end
      set_lane_enable('1);
      check_counters("malformed in every lane");
++
++    // Two rejected one-beat pages for one lane, the second offered a swept
++    // number of cycles after the first. The lanes above stay enabled and
++    // idle, so the input stays open while the lane ends the first page. A
++    // descriptor accepted before that end goes to the next lane up.
++    rejected = suite_page(SUITE_MALFORMED, 0);
++    if (page_beats(rejected) != 1 || !page_error(rejected))
++      fail($sformatf("%s is not a one-beat page with a broken descriptor", page_name(rejected)));
++    for (int k = 0; k < LANES; k++) begin
++      enables = '1;
++      enables = enables << k;
++      set_lane_enable(enables);
++      spacing   = "";
++      second_in = "";
++      intervals = "";
++      for (int gap = SWEEP_FIRST; gap <= SWEEP_LAST; gap++) begin
++        first = send_page(rejected, k);
++        while (packet_first_cycle[first] == 0)
++          wait_core(1);
++        feed_hold = 1'b1;
++        lane   = k == LANES - 1 || gap >= REJECT_SPACING ? k : k + 1;
++        second = send_page(rejected, lane);
++        do begin
++          @(posedge core_clk);
++          #0.1ns;
++        end while (core_cycle < packet_first_cycle[first] + gap - 1);
++        feed_hold = 1'b0;
++        wait_drained();
++        if (k < LANES - 1 && packet_first_cycle[second] != packet_first_cycle[first] + gap)
++          fail($sformatf("lane %0d: descriptor offered %0d cycles after the first was accepted after %0d",
++                         k, gap, packet_first_cycle[second] - packet_first_cycle[first]));
++        spacing   = {spacing, $sformatf(" %0d", packet_first_cycle[second] - packet_first_cycle[first])};
++        second_in = {second_in, $sformatf(" %0d", lane)};
++        intervals = {intervals, lane != k ? " -"
++                                          : $sformatf(" %0d", packet_done_cycle[second] - packet_done_cycle[first])};
++        if (k == LANES - 1)
++          break;
++      end
++      note($sformatf("lane %0d, rejected pages accepted%s cycles apart: second page in lane%s, lane_done[%0d] interval%s",
++                     k, spacing, second_in, k, intervals));
++    end
++    set_lane_enable('1);
++    check_counters("rejected pages back to back");
 +    note($sformatf("shortest interval between page ends per lane:%s cycles", interval_text()));
 +    $display("FIGURE lane_done_min_interval_cycles %0d", interval_min());
    endtask
  
    // One output stream stalled, the other always ready
-@@ -2162,7 +2359,7 @@
+@@ -2162,7 +2430,7 @@
  
      // Held outputs make the drain pass from lane to lane with no gap
      if (outputs != SINK_READY) begin
@@ -427,7 +522,7 @@
          wait_core(1);
        wait_core(16);
      end
-@@ -2572,24 +2769,24 @@
+@@ -2572,24 +2840,24 @@
        if (counter_value[k][COUNTER_BUSY] != busy_before[k])
          fail($sformatf("lane %0d busy counter moved while idle", k));
  
@@ -456,13 +551,17 @@
                         k, data, low[k], high[k]));
      end
      wait_drained();
-@@ -2604,9 +2801,14 @@
+@@ -2604,14 +2872,23 @@
      logic        not_ready;
      logic [48:0] result;
      int          limit;
 +    int          first_packet;
 +    int          clears [LANES];
 +    longint      release_cycle;
++    int          masked_lane;
++    longint      end_to_reset;
++    int          masked_before;
++    int          counted_before;
      logic [LANES-1:0] enabled;
 +    logic [LANES-1:0] flags_at_reset;
  
@@ -471,37 +570,55 @@
      enabled = lane_bit(1) | lane_bit(LANES - 1);
      set_lane_enable(enabled);
      ring_background = 1'b1;
-@@ -2621,7 +2823,7 @@
+ 
+-    for (int round = 0; round < 2; round++) begin
++    for (int round = 0; round < 3; round++) begin
+       sink_mode[LITERAL] = SINK_RANDOM;
+       sink_mode[RECORD]  = SINK_RANDOM;
+       for (int p = 0; p < suite_pages[SUITE_BASIC]; p++)
+@@ -2621,7 +2898,10 @@
          wait_core(1);
  
        // Reset with a transfer pending, on the input in the first round and
 -      // on an output in the second
-+      // on an output in the second, and with a lane_done flag at 1
++      // on an output in the second, and with a lane_done flag at 1. In the
++      // third round the reset follows a page end that the receiver has
++      // sampled once, so its next edge takes the reset into its own copy
++      // before that change reaches the comparison.
        if (round == 1) begin
          sink_mode[LITERAL] = SINK_READY;
          sink_mode[RECORD]  = SINK_READY;
-@@ -2632,12 +2834,15 @@
+@@ -2631,13 +2911,24 @@
+         @(posedge core_clk);
          #0.04ns;
          limit++;
++        masked_lane = receiver_end_sampled();
        end while (limit < 50000
 -                 && !(round == 0 && s_axis_tready === 1'b1 && (feed_valid || feed_busy))
 -                 && !(round == 1 && (m_lit_tvalid === 1'b1 || m_seq_tvalid === 1'b1)));
 +                 && !(lane_done !== '0
 +                      && (round == 0 && s_axis_tready === 1'b1 && (feed_valid || feed_busy)
-+                          || round == 1 && (m_lit_tvalid === 1'b1 || m_seq_tvalid === 1'b1))));
++                          || round == 1 && (m_lit_tvalid === 1'b1 || m_seq_tvalid === 1'b1)
++                          || round == 2 && masked_lane >= 0 && lane_done[masked_lane] === 1'b1)));
        if (limit >= 50000)
 -        fail("no transfer pending for the core reset");
 -      note($sformatf("core reset %0d: s_axis_tready %b m_lit_tvalid %b m_seq_tvalid %b",
 -                     round, s_axis_tready, m_lit_tvalid, m_seq_tvalid));
-+        fail("no transfer pending with a lane_done flag at 1 for the core reset");
++        fail(round == 2 ? "no page end just sampled by the receiver for the core reset"
++                        : "no transfer pending with a lane_done flag at 1 for the core reset");
 +      note($sformatf("core reset %0d: s_axis_tready %b m_lit_tvalid %b m_seq_tvalid %b lane_done %b",
 +                     round, s_axis_tready, m_lit_tvalid, m_seq_tvalid, lane_done));
 +      flags_at_reset = lane_done;
 +      clears = reset_clears;
++      if (round == 2 && masked_lane >= 0) begin
++        end_to_reset   = core_cycle - lane_end_cycle[masked_lane];
++        masked_before  = receiver_masked[masked_lane];
++        counted_before = receiver_counted[masked_lane];
++      end
        #0.01ns;
        core_rst_n = 1'b0;
        core_reset_flush();
-@@ -2664,12 +2869,24 @@
+@@ -2664,12 +2955,37 @@
        if (status[STATUS_BUSY] !== 1'b1)
          fail("snapshot during core reset did not wait for the reset to end");
  
@@ -513,6 +630,19 @@
 +          fail($sformatf("lane_done[%0d] was %b at the core reset and changed %0d times in it",
 +                         k, flags_at_reset[k], reset_clears[k] - clears[k]));
 +      check_receiver($sformatf("core reset %0d", round));
++
++      // The page end just before the reset reached the comparison while the
++      // receiver's copy showed reset, and neither it nor the clear was counted
++      if (round == 2 && masked_lane >= 0) begin
++        note($sformatf("core reset %0d: lane_done[%0d] page end %0d core cycles before the reset, %0d masked, %0d counted",
++                       round, masked_lane, end_to_reset, receiver_masked[masked_lane] - masked_before,
++                       receiver_counted[masked_lane] - counted_before));
++        if (receiver_masked[masked_lane] - masked_before != 1)
++          fail($sformatf("core reset %0d: page end of lane %0d before the reset not masked", round, masked_lane));
++        if (receiver_counted[masked_lane] != counted_before)
++          fail($sformatf("core reset %0d: receiver of lane_done[%0d] counted %0d changes around the reset",
++                         round, masked_lane, receiver_counted[masked_lane] - counted_before));
++      end
 +
 +      // Access in the first cycle after release, on the input and both
 +      // outputs. The first page is rejected by its descriptor, so that its
@@ -527,7 +657,7 @@
  
        // The snapshot made after the release holds cleared counters
        wait_handshake();
-@@ -2688,8 +2905,13 @@
+@@ -2688,8 +3004,13 @@
  
        wait_drained();
        for (int k = 0; k < LANES; k++)
@@ -542,16 +672,22 @@
        check_counters($sformatf("after core reset %0d", round));
      end
      ring_background = 1'b0;
-@@ -2701,6 +2923,8 @@
+@@ -2701,6 +3022,14 @@
      logic [48:0] result;
      int          pages [$];
      int          limit;
 +    int          due_lane;
 +    int          dropped;
++    int          dropped_most;
++    int          dropped_before [LANES];
++    int          lost [LANES];
++    int          counted;
++    string       counts_before;
++    string       counts_held;
      logic [LANES-1:0] enabled;
  
      load_suite(SUITE_BASIC);
-@@ -2715,7 +2939,7 @@
+@@ -2715,19 +3044,27 @@
      for (int i = 0; i < LANES; i++)
        void'(send_page(pages[i]));
      wait_core(300);
@@ -559,44 +695,94 @@
 +    if (epoch_ends[LANES - 1] != 0)
        fail($sformatf("lane %0d decoded a page while disabled", LANES - 1));
  
-     // Reset with a word on ring_out
-@@ -2743,7 +2967,23 @@
+-    // Reset with a word on ring_out
++    // Reset with a word on ring_out, once the receiver has counted a page end
+     ring_background = 1'b1;
+     limit = 0;
+     do begin
+       @(posedge ring_clk);
+       #0.04ns;
+       limit++;
+-    end while (ring_out_valid !== 1'b1 && limit < 1000);
+-    if (limit >= 1000)
+-      fail("no ring word pending for the ring reset");
++      counted = 0;
++      for (int k = 0; k < LANES; k++)
++        counted += receiver_count[k];
++    end while ((ring_out_valid !== 1'b1 || counted == 0) && limit < 5000);
++    if (limit >= 5000)
++      fail("no ring word pending after a counted page end for the ring reset");
++    counts_before = "";
++    for (int k = 0; k < LANES; k++) begin
++      counts_before = {counts_before, $sformatf(" %0d", receiver_count[k])};
++      dropped_before[k] = receiver_dropped[k];
++    end
+     #0.01ns;
+     ring_rst_n = 1'b0;
+     #0.01ns;
+@@ -2743,7 +3080,40 @@
      while (ring_queue.size() != 0)
        @(posedge ring_clk);
      wait_ring(1);
 -    release_ring_reset();
 +
-+    // Release when a page end that came during the reset is due at the
-+    // receiver on the first ring edge after it
++    // Hold the reset over two page ends of one lane, and release it when a
++    // further page end is due at the receiver on the first edge after it
 +    limit = 0;
 +    do begin
 +      @(posedge ring_clk);
 +      #0.04ns;
 +      limit++;
-+      due_lane = receiver_end_due();
-+    end while (due_lane < 0 && limit < 5000);
-+    if (due_lane < 0)
-+      fail("no page end during the ring reset");
++      due_lane     = receiver_end_due();
++      dropped_most = 0;
++      for (int k = 0; k < LANES; k++)
++        if (receiver_dropped[k] - dropped_before[k] > dropped_most)
++          dropped_most = receiver_dropped[k] - dropped_before[k];
++    end while ((due_lane < 0 || dropped_most < 2) && limit < 20000);
++    if (due_lane < 0 || dropped_most < 2)
++      fail("no two page ends of one lane during the ring reset, followed by one due at its release");
 +    dropped = 0;
 +    for (int k = 0; k < LANES; k++)
-+      dropped += receiver_dropped[k];
++      dropped += receiver_dropped[k] - dropped_before[k];
 +    #0.01ns;
 +    ring_rst_n = 1'b1;
++
++    // Page ends that reached the comparison before the release stay lost
++    counts_held = "";
++    for (int k = 0; k < LANES; k++) begin
++      counts_held = {counts_held, $sformatf(" %0d", receiver_count[k])};
++      if (receiver_count[k] != 0)
++        fail($sformatf("receiver of lane_done[%0d] holds %0d page ends through the ring reset",
++                       k, receiver_count[k]));
++      lost[k] = lane_ends_total[k];
++      foreach (pending_lane[i])
++        if (pending_lane[i] == k)
++          lost[k]--;
++    end
      for (int i = 0; i < 2; i++)
        ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_LANE_ENABLE, 32'h1));
      ring_queue.push_back(ring_word(5'd0, COMMAND_READ, ADDRESS_LANE_ENABLE, 32'h0));
-@@ -2763,6 +3003,10 @@
+@@ -2763,8 +3133,19 @@
      if (!result[48] || result[31:16] !== 16'hEDEC)
        fail($sformatf("read in the fourth cycle after ring reset: valid %b word %h", result[48], result[47:0]));
      lane_enable = '1;
-+    note($sformatf("ring reset: %0d page ends reached the receiver during it, lane %0d counted one on the first edge after it",
-+                   dropped, due_lane));
++    note($sformatf("ring reset: receiver counts%s before it,%s at its release, %0d page ends dropped, at most %0d of one lane, lane %0d counted one on the first edge after it",
++                   counts_before, counts_held, dropped, dropped_most, due_lane));
 +    if (due_lane >= 0 && receiver_expected[due_lane] == 0)
 +      fail($sformatf("receiver of lane_done[%0d] counted no page end after the ring reset", due_lane));
  
++    // Counting resumes with every page end after the release
      wait_drained();
++    while (pending_lane.size() != 0)
++      wait_ring(1);
++    for (int k = 0; k < LANES; k++)
++      if (receiver_count[k] != lane_ends_total[k] - lost[k])
++        fail($sformatf("receiver of lane_done[%0d] counts %0d after the ring reset, %0d page ends since",
++                       k, receiver_count[k], lane_ends_total[k] - lost[k]));
  
-@@ -2782,7 +3026,7 @@
+     // The restored enables reach allocation: the heaviest pages back to
+     // back go to every lane in turn, each lane still decoding when the next
+@@ -2782,7 +3163,7 @@
    task automatic run_overlap();
      int pages [$];
      int packets [2 * LANES + 1];
@@ -605,7 +791,7 @@
  
      load_suite(SUITE_BASIC);
      largest_pages(SUITE_BASIC, LANES, pages);
-@@ -2799,15 +3043,15 @@
+@@ -2799,15 +3180,15 @@
      while (epoch_accepted < 2 * LANES && core_cycle < run_limit_cycles)
        wait_core(1);
      wait_core(2000);
@@ -627,7 +813,7 @@
      progress_exempt = 1'b0;
  
      // Sustained overlap with slow outputs
-@@ -2863,6 +3107,23 @@
+@@ -2863,6 +3244,23 @@
      inflight_peak   = 0;
      overlap_cycles  = 0;
      lane_done_previous = '0;
@@ -651,7 +837,7 @@
      lane_enable     = '1;
      ring_sent       = 1'b0;
      ring_sent_tracked = 1'b0;
-@@ -2879,7 +3140,7 @@
+@@ -2879,7 +3277,7 @@
        suite_first[s]  = 0;
      end
      for (int k = 0; k < LANES; k++)
@@ -660,7 +846,7 @@
      for (int s = 0; s < 2; s++) begin
        order_beat[s]         = 0;
        sink_mode[s]          = SINK_READY;
-@@ -2984,6 +3245,12 @@
+@@ -2984,6 +3382,12 @@
      endcase
  
      wait_core(16);
