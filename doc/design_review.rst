@@ -251,3 +251,89 @@ reviewed in the same way and added here.
        ``core_clk`` at 5 ns. Only the slower clock catches a node that loads
        the mask of a dropped clear, which now fails the ``ring`` run (run
        K1).
+
+2 Lane Done Flags That Toggle
+=============================
+
+Release 1.2 changes ``lane_done[k]`` from a pulse of one core cycle into a
+flag that changes once a page, so that a receiver on ``ring_clk`` sees every
+page end. The change alters the interface, so it was reviewed against the
+requirements and the plan before its patch was written, in the same way as
+the architecture. The reviewer read the RTL, the bench's checks of
+``lane_done``, the flow's constraints and layout F7's netlist, and ran no
+simulation. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A flag stands at 1 and ``core_rst_n`` asserts. The flag falls at the
+       next ``core_clk`` edge, and a receiver with two flip-flops and an
+       edge detector counts a page end that never happened. Whether the
+       flag stood at 1 depends on the history, so the receiver cannot tell
+       this change from a real one. A receiver that resets its reference to
+       0 in a ring reset does the same when the flag is at 1.
+     - High
+     - The Interface Description (section 7.1) gives the reset value and
+       the receiver: two synchronizing stages, a third stage, a reference
+       that follows it, and a mask from the receiver's own two-flop copy of
+       ``core_rst_n``. The third stage makes the reset's change reach the
+       comparison no earlier than the mask. The stages have no reset.
+     - Bench runs ``core_reset`` and ``ring_reset`` of the patched bench,
+       with a model receiver on ``ring_clk`` for every lane whose count is
+       compared with the page ends.
+   * - E2
+     - In mode shift the flags are scan flip-flops (``lane_done[0]`` is the
+       last of chain 3), so they carry shift data, and a core reset with ``scan_en`` high
+       does not clear them. After test they hold scan data until a core
+       reset with ``scan_en`` low. The capture value is now the flag XOR
+       the lane's end pulse.
+     - Low
+     - The Interface Description states that the flags are undefined in
+       test mode and until a core reset with ``scan_en`` at 0, and the
+       integration notes tell the receiver to ignore them in test.
+     - The project's scan shift check on both ECO layouts.
+   * - E3
+     - Two ends of one lane can come 7 core cycles apart (7.8 ns) on lanes
+       0 and 1 and 8 on lane 2: a one-beat page whose descriptor breaks a
+       rule, accepted while the lane ends its previous page. A receiver on
+       the 4.0 ns ring clock needs each level to last about 4.1 ns.
+     - None
+     - The margin is 3.7 ns. The Interface Description gives the interval
+       and its case.
+     - Bench assertion on the interval between two changes of one flag,
+       with the smallest interval printed as a figure. Run ``malformed``
+       reaches 7 cycles on lanes 0 and 1 and 10 on lane 2.
+   * - E4
+     - The bench treats the flag as a pulse. It fails at the first end with
+       "high for more than one cycle" and counts only rising edges, so
+       every second end is missed, and its checks against the pages and
+       the ring node's counters fail.
+     - Medium
+     - The bench patch counts changes, keeps the reset checks and adds the
+       model receiver.
+     - Every run of the patched bench.
+   * - E5
+     - The Interface Description and the Specification still call the flag
+       a pulse, and nothing lists the crossing from ``lane_done`` on
+       ``core_clk`` to a receiver on ``ring_clk`` at the chip.
+     - Medium
+     - Both documents are rewritten, and the integration notes list the
+       crossing and the receiver. The 500 ps output delay stays.
+     - This review of the release 1.2 documents.
+   * - E6
+     - An XOR placed at the register's D pin after the reset gate
+       (``D = Q ^ (pulse & !reset)``) keeps a flag at 1 through a core
+       reset.
+     - Low
+     - The spare XOR2 takes the end pulse and the flag's value from its
+       inverter, and drives the pulse input of the existing AND2 whose
+       other input is the reset term.
+     - Equivalence of each ECO netlist with the patched RTL, and the reset
+       runs on the ECO netlists (gate-level simulation in sign-off).

@@ -85,7 +85,7 @@ ring_in_valid   in   1        Ring word valid
 ring_in_data    in   48       Ring word
 ring_out_valid  out  1        Ring word valid, one ring cycle after input
 ring_out_data   out  48       Ring word
-lane_done       out  LANES    Pulse of one core cycle when lane k ends a page
+lane_done       out  LANES    Flag of lane k, changes once a page (7.1)
 scan_en         in   1        Scan shift enable, 0 in mode func
 test_mode       in   1        Test mode, 0 in mode func
 scan_in         in   C        Scan chain inputs
@@ -260,11 +260,57 @@ stays low between packets. A lane enable that changes while a packet is
 being loaded applies from the next packet. A disabled lane still finishes
 and returns the page it holds.
 
-``lane_done[k]`` pulses when lane ``k`` ends decoding a page, in error or
-not. The decoding of a page of ``L`` literals and ``N`` sequences with four
+The decoding of a page of ``L`` literals and ``N`` sequences with four
 Huffman streams takes ``max(L + 3N, 4N)`` cycles plus a fixed overhead of
 at most 64 cycles, counted from the later of the page's last accepted beat
 and the end of the previous page's output from that lane.
+
+7.1 Lane done flags
+-------------------
+
+``lane_done[k]`` is a register on ``core_clk`` that changes value once each
+time lane ``k`` ends a page, in error or not, in the cycle after the lane
+ends it. It is 0 after a core reset. The events that move a flag are
+listed below.
+
+================  ==========================================================
+Event             Flag
+================  ==========================================================
+Page end          Changes value
+Core reset        Goes to 0 at the first ``core_clk`` edge at which the
+                  reset acts. A flag at 1 therefore changes, and that
+                  change is no page end.
+Ring reset alone  Unchanged
+Test mode         Carries scan data, and is undefined until a core reset
+                  with ``scan_en`` at 0
+================  ==========================================================
+
+Two changes of one flag are at least 7 core cycles apart on lanes 0 and 1
+and 8 on lane 2, which is 7.8 and 8.9 ns at 1.111 ns. The shortest case is
+a page sent as its descriptor beat alone (``tlast`` on beat 1) whose
+descriptor breaks a rule of section 6, accepted while the lane ends its
+previous page. The lane is given that page in the next cycle and ends it
+six cycles later without decoding. Lane 2 takes its beats one stage later.
+A page that is decoded takes at least 12 cycles. The bench reaches 7 cycles
+on lanes 0 and 1. Lane 2 takes a page only while lanes 0 and 1 are busy or
+disabled, and with them disabled the input stream waits for lane 2 to be
+free, so the bench's shortest there is 10 cycles. A receiver on the 4.0 ns
+``ring_clk`` with two synchronizing flip-flops needs each level to last
+more than one ring period plus its sampling window, about 4.1 ns, so the
+flags leave 3.7 ns of margin.
+
+A receiver on another clock takes the flag through two synchronizing
+flip-flops and one further stage, and a reference register that follows
+the last stage in every cycle. A change between the last stage and the
+reference is a page end, unless the receiver's own two-flop copy of
+``core_rst_n`` shows the core in reset. The third stage makes the change
+that a core reset causes reach the comparison no earlier than that copy of
+the reset. Its stages have no reset, so a ring reset alone loses no change.
+The count of page ends agrees with counter 0 of section 8.2 (pages ended),
+which a core reset clears as well.
+
+Release 1.1 drove ``lane_done[k]`` as a pulse of one core cycle, which a
+receiver on ``ring_clk`` can miss. Release 1.2 drives the flag above.
 
 8 Ring
 ======

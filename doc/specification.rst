@@ -39,8 +39,8 @@ A page passes through the block in these steps:
    its input buffer.
 4. The lane starts decoding once the previous page's output has left its
    output buffer. It writes literals and records into the output buffer and
-   pulses ``lane_done`` when decoding ends. The lane is then free to load
-   the next page.
+   changes its ``lane_done`` flag when decoding ends. The lane is then free
+   to load the next page.
 5. When the lane's number is at the head of the order FIFO, the drain reads
    the output buffer and sends the words on the literal and sequence
    streams.
@@ -583,11 +583,13 @@ Reset       Effect
 ==========  =============================================================
 Core alone  Pages in flight are discarded, the lanes return to idle, the
             order FIFO and output FIFOs are emptied, and counters and
-            flags are cleared. The ring node keeps its registers and marks
-            reads of the held copy not ready.
+            flags are cleared. The ``lane_done`` flags go to 0, which a
+            receiver of a flag at 1 sees as a change. The ring node keeps
+            its registers and marks reads of the held copy not ready.
 Ring alone  The lane enables return to all ones, a handshake in progress
             is dropped, ``ring_in_*`` is ignored and ``ring_out_valid`` is
-            held low. Decoding goes on.
+            held low. Decoding goes on, and the ``lane_done`` flags keep
+            changing.
 ==========  =============================================================
 
 ``core_rst_n`` is also the reset of the parser's and the executor's stream
@@ -978,24 +980,31 @@ simulation must show that no control output is unknown after reset.
 13.1 Levels
 -----------
 
-The design is signed off at two levels, listed below.
+The design is signed off at four levels, listed below. The ECO levels
+are those of release 1.2 (section 14).
 
-==========  ========  ==============================================================
-Level       Revision  Start
-==========  ========  ==============================================================
-edec        A         The RTL, through synthesis, scan insertion and layout
-edec_revb   B         Revision A's scan-inserted netlist, unchanged, with a
-                      ``[frozen]`` table that keeps the logic and the pin order
-==========  ========  ==============================================================
+==============  ========  ==============================================================
+Level           Revision  Start
+==============  ========  ==============================================================
+edec            A         The RTL, through synthesis, scan insertion and layout
+edec_revb       B         Revision A's scan-inserted netlist, unchanged, with a
+                          ``[frozen]`` table that keeps the logic and the pin order
+edec_eco1       A         Revision A's final database, changed in metal by ECO 1, with
+                          a ``[frozen]`` table that keeps the base layers, pins and
+                          outline
+edec_revb_eco1  B         Revision B's final database, changed in metal by ECO 1, with
+                          a ``[frozen]`` table that also keeps the pin order
+==============  ========  ==============================================================
 
 Each level is signed off when one full run from a clean checkout gives
 SIGNOFF PASS and the project's own checks pass. The limits of revision A
 are in ``signoff/edec.limits.toml`` and those of revision B in
 ``signoff/edec_revb.limits.toml``. Both hold the outline of RTL freeze as
 goals: revision A's die at most 65,000 um2 and 1.15 to 1.25 times as wide
-as it is tall, and revision B's die at most 57,950 um2. ``make signoff``
-builds both revisions, runs both levels and every own check, and ends with
-a summary line for each.
+as it is tall, and revision B's die at most 57,950 um2. The ECO levels have
+limits equal to their base's. ``make signoff`` builds all four levels, runs
+the sign-off command and every own check on each, and ends with a summary
+line for each. The two revisions run side by side (section 14.4).
 
 13.2 Limits checked by the sign-off command
 -------------------------------------------
@@ -1045,5 +1054,100 @@ Floorplan                                 Pin sides, keep-outs, macro orientatio
                                           routing layers as in sections 9 and 10
 Spare cells                               Section 9.4, every island present, placed,
                                           tied, clocked and unused, and every placed
-                                          cell within 24 um of an island
+                                          cell within 24 um of an island. After an
+                                          ECO, the spares of its edit record are in
+                                          use and all others unused.
 ========================================  =============================================
+
+14 ECO 1: Lane Done Flags That Toggle
+=====================================
+
+14.1 Change
+-----------
+
+Release 1.2 makes each ``lane_done[k]`` change value once a page instead
+of pulsing for one core cycle, so that a receiver on ``ring_clk`` sees
+every page end (Carbondale-EDEC Interface Description, section 7.1). The
+register that drives each flag stays. Its next state becomes its own value
+XOR the lane's end pulse, with the core reset as before. Release 1.1's base
+layers are frozen in both revisions, so the change is made in metal alone,
+on the spare cells of section 9.4.
+
+14.2 Method
+-----------
+
+The released RTL, bench and layout scripts stay as they are, so that make
+rebuilds release 1.1's databases. The change consists of three parts:
+
+1. ``eco/eco1.patch`` holds the RTL and bench change. Make applies it to a
+   copy of ``rtl/`` and ``tb/`` under ``build/eco1/src``, writes a design
+   description that names the copy, and synthesizes the patched RTL. That
+   netlist is the reference of the equivalence check. The layout never
+   reads it.
+2. ``eco/eco1_edits.txt`` lists the edits, one a flag: the register, the
+   prefix of the instances that drive the next-state input to change, and
+   the kind of spare. ``flow/eco_spares.tcl`` reads it on each revision's
+   final database. For each edit it finds the register's next-state gate,
+   the input driven from the lane and the inverter that gives the
+   register's value, takes the unused spare of that kind nearest the
+   register, moves the spare's inputs off their tie net to the end pulse
+   and the value, and gives the gate's input the spare's output.
+3. The script then removes the wires of the touched nets alone, routes
+   them again globally and in detail, and writes the database. The flow's
+   final report and GDS merge write the DEF, netlist, SPEF and GDS of the
+   ECO layout beside the base's (variant ``eco1``).
+
+No cell is added, removed, moved or resized. A spare nearest the midpoint
+of the gate and the inverter was tried first. It took a spare 27.8 um from
+the register of lane 1 in revision A, and in revision B the router moved
+one jog of a neighbouring net beside lane 2's new wire. The spare nearest
+the register touched no net outside the edits in either revision.
+
+14.3 Spares and nets
+--------------------
+
+The spares that the ECO uses are listed below, with the distance from the
+spare's centre to the register's (runs EA1 and EB1).
+
+======  ================  ===============  =================
+Lane    Next-state gate   Revision A       Revision B
+======  ================  ===============  =================
+0       ``_1582_``/A      spare_79_xor2_0  spare_88_xor2_0
+                          10.7 um          6.0 um
+1       ``_1574_``/A      spare_73_xor2_0  spare_72_xor2_0
+                          14.9 um          9.1 um
+2       ``_1580_``/A      spare_75_xor2_0  spare_84_xor2_0
+                          11.8 um          15.4 um
+======  ================  ===============  =================
+
+Each edit reroutes four nets: the lane's end pulse, the flag's value
+(which also drives the output buffer), the new next-state net and the
+spare's tie net. Twelve nets change in each revision and no other. The
+masks that the change touches are counted below by ``scripts/eco_masks.py``,
+which compares every wire and via of the ECO layout with the base.
+
+==========  ======  ==================  =================================
+Revision    Masks   Metal               Cut
+==========  ======  ==================  =================================
+A           13      M1 to M7            V1 to V6
+B           11      M1 to M6            V1 to V5
+==========  ======  ==================  =================================
+
+The router reroutes each touched net whole, and the flag's value net runs
+to the output buffer at the north edge on the upper metals, so the masks
+above M3 change too. A change held to M1 to M3 would need the other
+wires of those nets kept and only the new branch routed, which was not
+tried.
+
+14.4 Sign-off
+-------------
+
+The levels ``edec_eco1`` and ``edec_revb_eco1`` have limits equal to their
+bases', the patched RTL and bench, and a ``[frozen]`` table that starts at
+the base's final DEF and keeps the base layers, the pins and the outline,
+and in revision B the pin order. Their own targets are goals: no cell
+added, removed, moved or resized, and at most 12 nets rerouted, the four
+of each edit. The equivalence check compares each ECO netlist with the
+patched RTL's netlist. Every own check of section 13.3 runs on both ECO
+layouts with the patched bench, and the spare cell check requires exactly
+the spares of the edit record in use.
