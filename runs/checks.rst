@@ -159,3 +159,37 @@ clock edge through a gate whose SE is held at 1 by case analysis, as
 and its worst slack can only be larger, so in mode shift the OpenSTA check
 now holds its slack to the lower bound alone. In mode func both timers
 agree within 5.2 ps.
+
+The checks added or widened for ECO 1 were seen to fail as listed below,
+on layouts EA1 and EB1.
+
+=====================================  =========================================
+Check                                  Bad input and result
+=====================================  =========================================
+Spare cells with an ECO's edit record  Self-test on EA1's final DEF with
+(``check_spares.py --used``)           ``--used``: a spare removed, an unused
+                                       spare's output on a net, an input off
+                                       its tie net and a spare of the edit
+                                       record with its output opened; 4 of 4
+                                       caught
+Floorplan check on a final DEF         On EB1's final DEF without
+(``check_floorplan.py --placed``)      ``--placed``, the utilization item
+                                       failed at 0.584 against 0.56 +- 0.02,
+                                       as the tree and repair cells count
+                                       there; before hold delay cells were
+                                       followed, the chain items failed on
+                                       both final DEFs
+DRC windows of an ECO's nets           Self-test: a probe net that lies in two
+(``drc_windows.py --nets``)            windows that no run drew gives 2 not
+                                       drawn, as counted by hand; on EA1 with
+                                       run R8 alone the check fails with 24
+                                       windows not drawn
+Masks of an ECO                        Without the technology LEF the vias of
+(``scripts/eco_masks.py``)             the nets have no layers and the report
+                                       stops with exit 1
+ECO edit list                          An edit naming a source prefix without
+(``flow/eco_spares.tcl``)              the netlist's brackets matched no input
+                                       of the next-state gate and the stage
+                                       stopped with FLW-0977
+=====================================  =========================================
+

@@ -61,3 +61,12 @@ V4,a206cac,views,3,,,,,,,,"hand-off views of F7 and RB4 (make views): both level
 D5,b119ec5,sign-off --only drc,3,,,,,,0,,"DRC with seeds 2 and 3 on F7 and RB4: clean; with SO7 262 of 672 windows of F7 (72.7% of the signal wire) and 240 of 588 of RB4 (68.0%) drawn"
 SO7,b119ec5,sign-off --release,3,78206,42.8,0,2.1,4,0,62734.1,"release 1.1: make signoff from a clean checkout with the release bars (172 minutes); edec SIGNOFF PASS (29 passed) on F7 rebuilt byte for byte; record check equal to runs/signoff.csv; own checks pass but mixed throughput (pending)"
 SO7B,b119ec5,sign-off --release,3,80041,52.2,0,9.2,1,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed) on RB4 rebuilt byte for byte; frozen logic and pin order, own checks, spares and pin comparison pass"
+ET1,before 3b00099,eco,3,,,,,,,,"first ECO 1 try on F7 and RB4, spares nearest the midpoint of gate and inverter: A 12 nets rerouted with spare_64_xor2_0 27.8 um from lane 1's register; B 13 nets, a neighbour's jog moved from M4 to M2"
+ET2,before 3b00099,eco,3,,,,,,,,"ECO 1 on RB4 with every other routed net held as a special wire for the routing run: 882683 router violations left; dropped"
+EA1,3b00099,eco,3,78206,42.8,0,2.1,,0,62734.1,"ECO 1 on F7: spares nearest the register (79, 73, 75); 12 nets rerouted, 13 masks (M1 to M7, V1 to V6); cells, pins and supply nets equal to F7"
+EB1,3b00099,eco,3,80041,52.2,0,9.2,,0,55632.1,"ECO 1 on RB4: spares 88, 72, 84; 12 nets rerouted, 11 masks (M1 to M6, V1 to V5)"
+W2,4bd717c,sign-off --only frozen equiv,3,,,,,,,,"edec_eco1 on EA1 and edec_revb_eco1 on EB1: frozen (base layers, pins, outline, pin order) and equiv against the patched RTL's netlist pass"
+B8,da851e9,bench,3,,,,,,,,"patched bench: 12 of 12 runs pass on the patched RTL in the simulator and Verilator (12.2 s); every run fails on release 1.1's RTL; shortest interval 7 cycles on lanes 0 and 1, 10 on lane 2"
+R8,7372258,sign-off --record,3,78206,42.8,0,2.1,,0,62734.1,"edec_eco1 on EA1 with the first bench patch: 28 passed; coverage fails (run malformed stalls in the coverage build); frozen, equiv, goals (0 cells changed, 12 nets) pass; DRC on 135 of 672 windows clean"
+R8B,7372258,sign-off --record,3,80041,52.2,0,9.2,,0,55632.1,"edec_revb_eco1 on EB1, same bench: 28 passed; coverage fails the same way; frozen, equiv, goals pass; DRC on 118 of 588 windows clean"
+R8C,da851e9,"sign-off --only lock,design,bench,coverage --record",3,,,,,,,,"both ECO levels with the second bench patch: bench passes and its figures are recorded; coverage still fails on run malformed in the coverage build"

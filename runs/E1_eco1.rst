@@ -1,0 +1,154 @@
+.. ====================================================================
+.. E1_eco1.rst    ECO 1 layouts of both revisions and their sign-off
+.. ====================================================================
+
+=======================================================
+Layouts EA1 and EB1: ECO 1, Lane Done Flags That Toggle
+=======================================================
+
+1 Runs
+======
+
+ECO 1 changes ``lane_done[k]`` from a pulse into a flag that toggles once a
+page (Carbondale-EDEC Specification, section 14). The runs of this record
+are listed below.
+
+======  ==========================================================================
+Run     Content
+======  ==========================================================================
+EA1     ``make eco-final`` on layout F7: three spare XOR2 cells connected, 12 nets
+        rerouted, final report and GDS of the variant ``eco1``
+EB1     ``make revb-eco-final`` on layout RB4, the same edits
+ET1     First try of both: each spare taken nearest the midpoint of the
+        next-state gate and the value inverter
+ET2     Try on RB4 with every other routed net held as a special wire
+W2      ``signoff run --only frozen,equiv`` on EA1 and EB1
+W3      Sign-off groups on EA1 and EB1 without the bench, stopped part way
+B8      The patched bench: all runs on the patched RTL and on release 1.1's RTL
+R8      Whole sign-off run of ``edec_eco1`` on EA1 with ``--record``
+R8B     Whole sign-off run of ``edec_revb_eco1`` on EB1 with ``--record``
+======  ==========================================================================
+
+2 Spare choice and held wires
+=============================
+
+In ET1 each spare was the unused XOR2 nearest the midpoint of the AND2 that
+forms the next state and the inverter that gives the flag's value. Revision
+A took ``spare_64_xor2_0``, 27.8 um from lane 1's register, and routed only
+the 12 nets of the edits. In revision B the router also moved one jog of
+``lane[2].decoder._12491_`` beside lane 2's new wire, from M4 to M2:
+
+.. code-block:: text
+
+   <       NEW M4 ( 196353 154860 ) ( 196533 * )
+   ...
+   >       NEW M2 ( 196353 154935 ) ( 196533 * )
+
+That is a 13th rerouted net, past the ECO's own bound of 12. ET2 tried to
+keep every other wire in place by making each routed net special for the
+routing run, with its shapes copied as fixed special wires. The router then
+reported 882,683 violations and fixed none, so the approach was dropped.
+Taking the spare nearest the register instead changed only the 12 nets of
+the edits in both revisions, with shorter new wires, and is the rule of
+``flow/eco_spares.tcl`` (EA1, EB1).
+
+3 ECO layouts
+=============
+
+The spares in use, the masks and the paths through the changed nets are in
+the Carbondale-EDEC Specification, section 14.3. ``scripts/eco_masks.py``
+found components, pins and supply nets equal to the base in both
+revisions, 9 nets changed and 3 added, and no change outside the edit
+record. The ECO stage takes about a minute, and the final report and GDS
+merge another.
+
+The flow's timing of the changed nets (``flow/eco_paths.tcl``, both corners
+on the flow's own extraction) gave the worst slack through them below.
+
+========  ===================================  ==========  ==========
+Revision  Path                                 Setup (ps)  Hold (ps)
+========  ===================================  ==========  ==========
+A         lane end pulse to its flag register  786         57.8
+A         flag register to ``lane_done`` pin   253.9       40.5
+B         lane end pulse to its flag register  703.0       62.4
+B         flag register to ``lane_done`` pin   241.5       60.5
+========  ===================================  ==========  ==========
+
+The XOR adds one gate to a path with over 700 ps to spare, and the flag's
+value net gains a short branch beside the inverter that drives the port's
+buffer.
+
+4 Bench
+=======
+
+The patched bench (B8) passes all twelve runs on the patched RTL in the
+simulator and in Verilator, in 12.2 s of Verilator run time. On release
+1.1's RTL every run fails, first with messages such as ``lane_done[0]
+changed 1 cycles after its last change, 7 is the least`` and ``receiver of
+lane_done[0] counts 0 page ends, 2 expected``. The new checks of the
+``core_reset``, ``ring_reset`` and ``malformed`` runs were also seen to fail
+on release 1.1 with the bench's error limit lifted in a scratch copy. Run
+``malformed`` reaches the shortest interval of 7 core cycles on lanes 0 and
+1 and 10 on lane 2 (``FIGURE lane_done_min_interval_cycles 7``). Run
+``core_reset`` masks one page end that reaches the receiver during the
+reset, and run ``ring_reset`` drops three page ends, at most two of one
+lane, while the ring reset is held.
+
+5 Sign-off runs
+===============
+
+R8 and R8B are whole runs of the sign-off command with ``--record`` on EA1
+and EB1, side by side with six cores each, with the first bench patch. Each
+passed 28 checks and failed ``coverage`` alone, where run ``malformed`` of
+the bench stalls in the coverage build (no output beat leaves the block
+after the first pages), while the same run passes in the bench check, in
+gate simulation of both netlists and in the simulator:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed
+           error run: run test=malformed of edec_tb does not pass: BENCH FAIL at 24515.326 ns,
+           core cycle 22066, ring cycle 6129: no progress for 20000 cycles: 12 pages in flight, 17 waiting
+
+R8C ran the bench and coverage again with the second bench patch, which
+renewed the bench's recorded figures and failed coverage in the same cycle.
+The checks that passed and the ECO's own figures are listed below.
+
+==============================  ===========================  ===========================
+Item                            ``edec_eco1`` (R8, EA1)      ``edec_revb_eco1`` (R8B, EB1)
+==============================  ===========================  ===========================
+Verdict                         FAIL, coverage alone         FAIL, coverage alone
+frozen                          pass (3 items)               pass (4 items, pin order)
+equiv, rtl                      pass                         pass
+Cells added, removed, moved,    0, 0, 0, 0                   0, 0, 0, 0
+resized
+Nets rerouted                   12                           12
+Setup at SS                     +42.8 ps                     +52.2 ps
+Hold at FF                      +2.1 ps                      +9.2 ps
+Clock skew, clock-pin slew      31.7 ps, 27.4 ps             29.8 ps, 30.1 ps
+IR drop, power                  1.72%, 85.0 mW               1.67%, 84.7 mW
+Gate simulation                 24 of 24                     24 of 24
+Mutants (all, control)          93.3%, 80%                   93.3%, 80%
+DRC, LVS                        clean on 135 of 672          clean on 118 of 588
+                                windows, clean               windows, clean
+==============================  ===========================  ===========================
+
+Every figure but the bench's equals release 1.1's (R7, R7B) within the
+record's tolerance. The worst paths of each mode are those of release 1.1,
+with the same start and end points and slack (``scripts/worst_paths.py`` on
+R7, R7B, R8 and R8B); the only change is the third setup path of mode func
+in revision A, from ``s_axis_tvalid`` to ``distributor.s_tready``, at
+47.2 ps against 46.2 ps. The paths through the changed nets keep at least
+240 ps of setup slack and 40 ps of hold slack in the flow's timing
+(section 3).
+
+6 DRC windows
+=============
+
+``scripts/drc_windows.py --nets`` splits the wire of the 12 rerouted nets
+over the DRC grid. In revision A they run through 31 windows, of which R8
+drew 7. In revision B they run through 23, of which R8B drew 3. The other
+windows that hold the ECO's wires (24 and 20) have not been checked by the
+deck. The whole nets count as new, since the router laid each of them
+again. A try that kept the wires of the nets that only gain a load touched
+23 windows of revision A, not fewer masks, and was not taken further.
