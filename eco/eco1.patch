@@ -26,7 +26,18 @@
    localparam int PROGRESS_LIMIT = 20000;
  
    // Literal bytes that the executor model buffers ahead of its records
-@@ -916,7 +916,7 @@
+@@ -118,6 +118,10 @@
+ 
+   // Own xorshift generator, so that a seed gives the same traffic in every
+   // simulator and in gate-level runs that reseed $urandom.
++  // The states (feed_random, sink_random, ring_random) are marked public,
++  // because the line-coverage build of Verilator 5.046 otherwise turned them
++  // into locals of each process that start at zero on every call, so the
++  // random sinks never took a beat.
+   function automatic int unsigned next_random(inout int unsigned state);
+     state ^= state << 13;
+     state ^= state >> 17;
+@@ -916,7 +920,7 @@
    int      epoch_packets [$];
    int      epoch_accepted;
    int      epoch_completed;
@@ -35,7 +46,7 @@
    bit      epoch_lanes_unknown;
    bit      epoch_flags_cleared;
    logic [LANES-1:0] flags_expected;
-@@ -927,8 +927,10 @@
+@@ -927,8 +931,10 @@
  
    logic [LANES-1:0] lane_enable;
  
@@ -48,7 +59,7 @@
    bit      lanes_strict;
  
    function automatic int new_packet(int page, int lane);
-@@ -953,11 +955,11 @@
+@@ -953,11 +959,11 @@
      return packet_lit_end[packet] != 0 && packet_seq_end[packet] != 0;
    endfunction
  
@@ -62,7 +73,16 @@
      return total;
    endfunction
  
-@@ -1045,7 +1047,7 @@
+@@ -973,7 +979,7 @@
+   bit          feed_hold;
+   bit          feed_padded;
+   int          feed_gap_percent;
+-  int unsigned feed_random;
++  int unsigned feed_random /* verilator public */;
+   longint      last_progress_cycle;
+   bit          progress_exempt;
+ 
+@@ -1045,7 +1051,7 @@
      order_queue[LITERAL].push_back(packet);
      order_queue[RECORD].push_back(packet);
      if (packet_lane[packet] >= 0)
@@ -71,7 +91,16 @@
      else
        epoch_lanes_unknown = 1'b1;
    endtask
-@@ -1401,49 +1403,259 @@
+@@ -1123,7 +1129,7 @@
+   bit           sink_stalled       [2];
+   bit           sink_reset_seen    [2];
+   logic [289:0] sink_saved         [2];
+-  int unsigned  sink_random        [2];
++  int unsigned  sink_random        [2] /* verilator public */;
+   int           stall_at_last      [2];
+   int           stall_head_changes [2];
+   longint       beats_seen         [2];
+@@ -1401,49 +1407,259 @@
    endtask
  
    // ==========================================================================
@@ -358,7 +387,16 @@
    endtask
  
    // ==========================================================================
-@@ -1744,7 +1956,7 @@
+@@ -1491,7 +1707,7 @@
+   bit          ring_sent_tracked;
+   logic [47:0] ring_sent_word;
+   bit          ring_background;
+-  int unsigned ring_random;
++  int unsigned ring_random /* verilator public */;
+   longint      ring_words_checked;
+   int          hop_passed [32];
+ 
+@@ -1744,7 +1960,7 @@
      longint sum_seen     [COUNTERS];
      int     page;
      int     lane;
@@ -367,7 +405,7 @@
  
      take_snapshot();
      read_counters();
-@@ -1761,9 +1973,9 @@
+@@ -1761,9 +1977,9 @@
        sum_seen[i]     = 0;
      end
  
@@ -380,7 +418,7 @@
  
      foreach (epoch_packets[i]) begin
        page = packet_page[epoch_packets[i]];
-@@ -1795,10 +2007,10 @@
+@@ -1795,10 +2011,10 @@
      for (int k = 0; k < LANES; k++) begin
        for (int i = 0; i < COUNTERS; i++)
          sum_seen[i] += counter_value[k][i];
@@ -395,7 +433,7 @@
          fail($sformatf("%s: lane %0d never held a page but counts %0d busy cycles",
                         where, k, counter_value[k][COUNTER_BUSY]));
        if (!epoch_lanes_unknown) begin
-@@ -1829,8 +2041,9 @@
+@@ -1829,8 +2045,9 @@
        fail($sformatf("%s: busy counters sum to %0d, more than the %0d cycles pages were in the block",
                       where, sum_seen[COUNTER_BUSY], sum_expected[COUNTER_BUSY]));
      note($sformatf("%s: counters checked, %0d pages, %0d literals, %0d sequences, %0d errors, %0d busy",
@@ -406,7 +444,7 @@
    endtask
  
    // ==========================================================================
-@@ -1844,10 +2057,9 @@
+@@ -1844,10 +2061,9 @@
      epoch_lanes_unknown = 1'b0;
      epoch_flags_cleared = 1'b0;
      flags_expected  = '0;
@@ -420,7 +458,7 @@
      for (int s = 0; s < 2; s++) begin
        order_queue[s].delete();
        order_beat[s]      = 0;
-@@ -1990,9 +2202,9 @@
+@@ -1990,9 +2206,9 @@
      lanes_used  = 0;
      per_lane    = "";
      for (int k = 0; k < LANES; k++) begin
@@ -432,7 +470,7 @@
      end
      note($sformatf("workload pages per lane%s, %0d lanes used", per_lane, lanes_used));
      note($sformatf("decode work %0d cycles, %0d percent of %0d lanes over the busy window",
-@@ -2051,6 +2263,14 @@
+@@ -2051,6 +2267,14 @@
      int           page;
      int           expected;
      logic [255:0] descriptor;
@@ -447,7 +485,7 @@
  
      load_suite(SUITE_MALFORMED);
      load_suite(SUITE_BASIC);
-@@ -2104,16 +2324,64 @@
+@@ -2104,16 +2328,64 @@
      end
      check_counters("empty sections");
  
@@ -513,7 +551,7 @@
    endtask
  
    // One output stream stalled, the other always ready
-@@ -2162,7 +2430,7 @@
+@@ -2162,7 +2434,7 @@
  
      // Held outputs make the drain pass from lane to lane with no gap
      if (outputs != SINK_READY) begin
@@ -522,7 +560,7 @@
          wait_core(1);
        wait_core(16);
      end
-@@ -2572,24 +2840,24 @@
+@@ -2572,24 +2844,24 @@
        if (counter_value[k][COUNTER_BUSY] != busy_before[k])
          fail($sformatf("lane %0d busy counter moved while idle", k));
  
@@ -551,7 +589,7 @@
                         k, data, low[k], high[k]));
      end
      wait_drained();
-@@ -2604,14 +2872,23 @@
+@@ -2604,14 +2876,23 @@
      logic        not_ready;
      logic [48:0] result;
      int          limit;
@@ -576,7 +614,7 @@
        sink_mode[LITERAL] = SINK_RANDOM;
        sink_mode[RECORD]  = SINK_RANDOM;
        for (int p = 0; p < suite_pages[SUITE_BASIC]; p++)
-@@ -2621,7 +2898,10 @@
+@@ -2621,7 +2902,10 @@
          wait_core(1);
  
        // Reset with a transfer pending, on the input in the first round and
@@ -588,7 +626,7 @@
        if (round == 1) begin
          sink_mode[LITERAL] = SINK_READY;
          sink_mode[RECORD]  = SINK_READY;
-@@ -2631,13 +2911,24 @@
+@@ -2631,13 +2915,24 @@
          @(posedge core_clk);
          #0.04ns;
          limit++;
@@ -618,7 +656,7 @@
        #0.01ns;
        core_rst_n = 1'b0;
        core_reset_flush();
-@@ -2664,12 +2955,37 @@
+@@ -2664,12 +2959,37 @@
        if (status[STATUS_BUSY] !== 1'b1)
          fail("snapshot during core reset did not wait for the reset to end");
  
@@ -657,7 +695,7 @@
  
        // The snapshot made after the release holds cleared counters
        wait_handshake();
-@@ -2688,8 +3004,13 @@
+@@ -2688,8 +3008,13 @@
  
        wait_drained();
        for (int k = 0; k < LANES; k++)
@@ -672,7 +710,7 @@
        check_counters($sformatf("after core reset %0d", round));
      end
      ring_background = 1'b0;
-@@ -2701,6 +3022,14 @@
+@@ -2701,6 +3026,14 @@
      logic [48:0] result;
      int          pages [$];
      int          limit;
@@ -687,7 +725,7 @@
      logic [LANES-1:0] enabled;
  
      load_suite(SUITE_BASIC);
-@@ -2715,19 +3044,27 @@
+@@ -2715,19 +3048,27 @@
      for (int i = 0; i < LANES; i++)
        void'(send_page(pages[i]));
      wait_core(300);
@@ -720,7 +758,7 @@
      #0.01ns;
      ring_rst_n = 1'b0;
      #0.01ns;
-@@ -2743,7 +3080,40 @@
+@@ -2743,7 +3084,40 @@
      while (ring_queue.size() != 0)
        @(posedge ring_clk);
      wait_ring(1);
@@ -762,7 +800,7 @@
      for (int i = 0; i < 2; i++)
        ring_queue.push_back(ring_word(5'd0, COMMAND_WRITE, ADDRESS_LANE_ENABLE, 32'h1));
      ring_queue.push_back(ring_word(5'd0, COMMAND_READ, ADDRESS_LANE_ENABLE, 32'h0));
-@@ -2763,8 +3133,19 @@
+@@ -2763,8 +3137,19 @@
      if (!result[48] || result[31:16] !== 16'hEDEC)
        fail($sformatf("read in the fourth cycle after ring reset: valid %b word %h", result[48], result[47:0]));
      lane_enable = '1;
@@ -782,7 +820,7 @@
  
      // The restored enables reach allocation: the heaviest pages back to
      // back go to every lane in turn, each lane still decoding when the next
-@@ -2782,7 +3163,7 @@
+@@ -2782,7 +3167,7 @@
    task automatic run_overlap();
      int pages [$];
      int packets [2 * LANES + 1];
@@ -791,7 +829,7 @@
  
      load_suite(SUITE_BASIC);
      largest_pages(SUITE_BASIC, LANES, pages);
-@@ -2799,15 +3180,15 @@
+@@ -2799,15 +3184,15 @@
      while (epoch_accepted < 2 * LANES && core_cycle < run_limit_cycles)
        wait_core(1);
      wait_core(2000);
@@ -813,7 +851,7 @@
      progress_exempt = 1'b0;
  
      // Sustained overlap with slow outputs
-@@ -2863,6 +3244,23 @@
+@@ -2863,6 +3248,23 @@
      inflight_peak   = 0;
      overlap_cycles  = 0;
      lane_done_previous = '0;
@@ -837,7 +875,7 @@
      lane_enable     = '1;
      ring_sent       = 1'b0;
      ring_sent_tracked = 1'b0;
-@@ -2879,7 +3277,7 @@
+@@ -2879,7 +3281,7 @@
        suite_first[s]  = 0;
      end
      for (int k = 0; k < LANES; k++)
@@ -846,7 +884,7 @@
      for (int s = 0; s < 2; s++) begin
        order_beat[s]         = 0;
        sink_mode[s]          = SINK_READY;
-@@ -2984,6 +3382,12 @@
+@@ -2984,6 +3386,12 @@
      endcase
  
      wait_core(16);
