@@ -152,3 +152,39 @@ windows that hold the ECO's wires (24 and 20) have not been checked by the
 deck. The whole nets count as new, since the router laid each of them
 again. A try that kept the wires of the nets that only gain a load touched
 23 windows of revision A, not fewer masks, and was not taken further.
+
+7 The chains of make signoff
+============================
+
+Run C1 is ``scripts/signoff_all.sh --only lock`` in the working tree with
+the built layouts, which runs the whole driver of ``make signoff`` with
+every sign-off run cut to its lock check. It ran the shared part, then the
+chains of revision A and revision B side by side: each layout step found
+its layout up to date, each sign-off run gave SIGNOFF PARTIAL, and every
+own check ran on all four layouts. It took 59 minutes, most of it in the
+four idle power checks (26 to 28 minutes each, two at a time beside the
+other chain and beside CI). Its summary is in ``signoff_C1/summary.txt``.
+The commits moved from 9efd63e to 70da483 while it ran. The bench patch
+of 70da483 took effect under the ECO levels' power checks, and it differs
+from the earlier one only in three declarations that keep the bench's
+random states as members in Verilator's coverage build.
+
+The own checks gave the figures below on the ECO layouts, equal to those
+of their bases but the spare cell check, which now requires the three
+spares of the edit record in use.
+
+====================  ==============================  ==============================
+Own check             EA1                             EB1
+====================  ==============================  ==============================
+Floorplan and scan    33 of 33 items                  31 of 31 items
+Skew                  34.6 ps at FF                   32.3 ps at SS
+SLVT share            2.88%                           6.28%
+Idle over full load   14.8% (3.336 of 22.525 mW)      14.4% (3.201 of 22.243 mW)
+Four states           0 unknown control outputs       0 unknown control outputs
+Scan shift            23 chains, 13,643 flip-flops    23 chains, 13,643 flip-flops
+Spare cells           6 of 6 items, 3 in use          6 of 6 items, 3 in use
+Pins against EA1      -                               pass
+====================  ==============================  ==============================
+
+A whole ``make signoff`` of the four levels from a clean checkout has not
+been run, so its duration with two chains side by side is not measured.

@@ -12,7 +12,12 @@ implemented on ASAP7 at 0.9 GHz with nine SRAMs and about 65,000 cells
 (level `edec`, 278.316 x 233.280 um) and revision B (level `edec_revb`,
 278.316 x 207.360 um), which gives up a full-width strip along the north
 edge. Both revisions carry 96 islands of spare cells (1,248 cells) in
-their base layers, so that a late change can be made in metal alone.
+their base layers, so that a late change can be made in metal alone. The
+first such change, ECO 1, makes each `lane_done` output a flag that
+toggles once a page instead of a one-cycle pulse, with one spare XOR2 a
+lane, on release 1.1's layouts of both revisions (levels `edec_eco1` and
+`edec_revb_eco1`). It is the content of release 1.2, which is not yet
+released.
 
 ![Revision A, layout F7: standard cells coloured by unit, with the spare cell islands, the SRAMs and the pins](runs/F7_units.png)
 
@@ -26,6 +31,7 @@ and `v1.1` where the repository carries its tags.
 |---|---|---|---|---|
 | 1.0 | 36412be | SO6 ([record](runs/SO6_release.rst)) | F6, RB3 | First release of both revisions |
 | 1.1 | b119ec5 | SO7 ([record](runs/SO7_release.rst)) | F7, RB4 | 96 islands of spare cells in both revisions, their check in `make signoff` and CI; RTL and floorplan unchanged |
+| 1.2 | not yet | not yet (see Status) | F7, RB4 and ECO layouts EA1, EB1 | ECO 1: `lane_done` flags that toggle, in metal alone on 1.1's base layers, as a patch in eco/ and a script on the routed databases |
 
 Release 1.0 still builds from its commit: a clone of 36412be rebuilt its
 synthesis and placement (run P10), and the placed DEF is byte for byte
@@ -60,33 +66,36 @@ SO7. Every own check of both revisions passes except the throughput on
 mixed page sizes, which stands in [signoff/pending](signoff/pending), so
 the block is **not signed off on that item**.
 
-| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | Run | Release 1.0 (A / B) |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | SO7 | +38.4 / +51.7 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | SO7 | +4.2 / +9.3 ps |
-| Skew of core_clk registers | 80 ps | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | SO7 | 22.9 / 30.7 ps |
-| Clock insertion delay | recorded | 395 ps at SS in mode shift, 366 ps in func | 387 ps at SS in mode shift, 358 ps in func | SO7 | 384 / 386 ps in shift |
-| Clock-pin slew at TT | 60 ps | 27.4 ps | 30.1 ps | SO7 | 27.2 / 36.3 ps |
-| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | SO7 | pass / pass |
-| Static IR drop per rail | 2% | 1.72% (12.1 mV) | 1.67% (11.7 mV) | SO7 | 1.72% / 1.78% |
-| Power on the sustained workload | recorded | 85.0 mW (62.5 mW in SRAMs) | 84.7 mW (62.5 mW in SRAMs) | SO7 | 84.4 / 84.0 mW |
-| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | SO7 | same |
-| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | SO7 | same |
-| Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | SO7 | 51.9% / 58.5% routed |
-| Revision B's logic and pin order | revision A's | - | frozen check passes | SO7 | pass |
-| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | SO7 | same |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | SO7, D5 | clean |
-| SLVT share of cells | 32% | 2.88% | 6.28% | SO7 | 2.16% / 4.15% |
-| Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | SO7 | 12.8% / 12.7% |
-| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | SO7 | 23 chains |
-| Control outputs after reset | none unknown | none unknown | none unknown | SO7 | none |
-| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | SO7 | 24 of 24 |
-| Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | SO7 | none |
-| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | SO7 | 865 |
-| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | SO7, T1 | 716 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | SO7 | same |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | SO7 | same |
-| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | SO7 | 76,656 / 78,527 placed |
+| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | A after ECO 1 (`edec_eco1`, R8) | B after ECO 1 (`edec_revb_eco1`, R8B) | Run | Release 1.0 (A / B) |
+|---|---|---|---| --- | --- |---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | +42.8 ps | +52.2 ps | SO7 | +38.4 / +51.7 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | +2.1 ps at FF | +9.2 ps at FF | SO7 | +4.2 / +9.3 ps |
+| Skew of core_clk registers | 80 ps | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | SO7 | 22.9 / 30.7 ps |
+| Clock insertion delay | recorded | 395 ps at SS in mode shift, 366 ps in func | 387 ps at SS in mode shift, 358 ps in func | 395 ps at SS in mode shift | 387 ps at SS in mode shift | SO7 | 384 / 386 ps in shift |
+| Clock-pin slew at TT | 60 ps | 27.4 ps | 30.1 ps | 27.4 ps | 30.1 ps | SO7 | 27.2 / 36.3 ps |
+| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | pass | pass | SO7 | pass / pass |
+| Static IR drop per rail | 2% | 1.72% (12.1 mV) | 1.67% (11.7 mV) | 1.72% | 1.67% | SO7 | 1.72% / 1.78% |
+| Power on the sustained workload | recorded | 85.0 mW (62.5 mW in SRAMs) | 84.7 mW (62.5 mW in SRAMs) | 85.0 mW | 84.7 mW | SO7 | 84.4 / 84.0 mW |
+| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | same | same | SO7 | same |
+| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | same | same | SO7 | same |
+| Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | same placement | same placement | SO7 | 51.9% / 58.5% routed |
+| Revision B's logic and pin order | revision A's | - | frozen check passes | - | frozen check passes (base layers, pins, outline, pin order) | SO7 | pass |
+| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | - | pass against EA1 | SO7 | same |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 7 of the 31 windows that hold ECO wire) | clean (DRC on 118 of 588 windows; 3 of the 23 that hold ECO wire) | SO7, D5 | clean |
+| SLVT share of cells | 32% | 2.88% | 6.28% | 2.88% | 6.28% | SO7 | 2.16% / 4.15% |
+| Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | 14.8% | 14.4% | SO7 | 12.8% / 12.7% |
+| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains | 23 chains | SO7 | 23 chains |
+| Control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | SO7 | none |
+| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | SO7 | 24 of 24 |
+| Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | 3 XOR2 in use as the edit record lists, all others unused | 3 XOR2 in use as the edit record lists, all others unused | SO7 | none |
+| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | 865 | 865 | SO7 | 865 |
+| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | decoding unchanged | decoding unchanged | SO7, T1 | 716 |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | coverage check fails: run `malformed` stalls in the coverage build | same | SO7 | same |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | 93.3%, 80% (first bench patch) | same | SO7 | same |
+| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | 78,206 placed, none added | 80,041 placed, none added | SO7 | 76,656 / 78,527 placed |
+| ECO 1: cells added, removed, moved, resized | none | - | - | 0, 0, 0, 0 | 0, 0, 0, 0 | R8, R8B | - |
+| ECO 1: nets rerouted | the 12 nets of the edit list | - | - | 12 | 12 | R8, R8B | - |
+| ECO 1: masks touched | as few as the router allows | - | - | 13 (M1 to M7, V1 to V6) | 11 (M1 to M6, V1 to V5) | EA1, EB1 | - |
 
 ## Status
 
@@ -105,6 +114,30 @@ revision A), each seen to fail on a bad input
 both layouts, one `make signoff` from a clean checkout with SIGNOFF PASS
 on both levels under the release bars for each release (SO6 and SO7),
 releases 1.0 and 1.1, and CI with coverage.
+
+Release 1.2, ECO 1 (Carbondale-EDEC Specification, section 14): the
+change is specified (Interface Description, section 7.1) and reviewed
+([doc/design_review.rst](doc/design_review.rst), section 2); the RTL and
+bench change is a patch in eco/ that make applies to a copy; the ECO stage
+connects three spare XOR2 cells on each revision's final database and
+reroutes the 12 touched nets alone (layouts EA1 and EB1); levels
+`edec_eco1` and `edec_revb_eco1` have their own configurations, frozen
+tables and goals; every own check runs on both ECO layouts; `make
+signoff` runs the two revisions' chains side by side with their ECO
+levels; CI applies the patch and runs the bench through the sign-off
+command. The record of the ECO is
+[runs/E1_eco1.rst](runs/E1_eco1.rst).
+
+Open for release 1.2: no `make signoff` of the four levels from a clean
+checkout has been run, so release 1.2 is not signed off, its duration is
+not measured, and the hand-off views of the ECO layouts are not yet part
+of a release. The whole sign-off runs of the ECO levels (R8, R8B) passed
+every check but coverage, which failed through a fault of the coverage
+build of the simulator used by the sign-off command; the bench now works
+round it (commit 70da483) and ECO_R9_STATUS. The DRC
+check drew 7 of the 31 windows that hold the ECO's rerouted nets in
+revision A and 3 of 23 in revision B, so the rest of the ECO's wiring has
+not been checked by the deck.
 
 Open, with its figure in [signoff/pending](signoff/pending): the throughput
 on mixed page sizes. The bench run `mixed` gives 716 symbols per 1,000
