@@ -27,6 +27,12 @@ W3      Sign-off groups on EA1 and EB1 without the bench, stopped part way
 B8      The patched bench: all runs on the patched RTL and on release 1.1's RTL
 R8      Whole sign-off run of ``edec_eco1`` on EA1 with ``--record``
 R8B     Whole sign-off run of ``edec_revb_eco1`` on EB1 with ``--record``
+R8C     ``--only lock,design,bench,coverage --record`` on both ECO levels, second bench
+        patch
+R9      Whole sign-off runs of both ECO levels with ``--record`` and the third bench
+        patch (R9 and R9B)
+C1      ``scripts/signoff_all.sh --only lock``: the chains of ``make signoff``
+V5      ``make views`` of the two ECO layouts
 ======  ==========================================================================
 
 2 Spare choice and held wires
@@ -188,3 +194,13 @@ Pins against EA1      -                               pass
 
 A whole ``make signoff`` of the four levels from a clean checkout has not
 been run, so its duration with two chains side by side is not measured.
+
+8 Views
+=======
+
+Run V5 (``make views VIEWS_LEVELS="edec_eco1 edec_revb_eco1"``, 11
+minutes) wrote the hand-off views of EA1 and EB1. Every view check passed,
+the SDC of both modes was read alone again with the same slack, and the
+pins of EB1's LEF passed against EA1's. Both LEF files are byte for byte
+those of release 1.1 (run V4), as a change in metal that moves no pin
+should leave them.
