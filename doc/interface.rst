@@ -305,9 +305,13 @@ the last stage in every cycle. A change between the last stage and the
 reference is a page end, unless the receiver's own two-flop copy of
 ``core_rst_n`` shows the core in reset. The third stage makes the change
 that a core reset causes reach the comparison no earlier than that copy of
-the reset. Its stages have no reset, so a ring reset alone loses no change.
-The count of page ends agrees with counter 0 of section 8.2 (pages ended),
-which a core reset clears as well.
+the reset. Its stages have no reset, so a ring reset alone loses no change
+at the stages, while the count itself restarts with the receiver's reset.
+Between two core resets the count grows as counter 0 of section 8.2 (pages
+ended) does. A page end that reaches the comparison while the mask is on,
+in the last few core cycles before a core reset, is not counted, although
+its output may already have left, so software that keeps a count of pages
+settles it at each core reset.
 
 Release 1.1 drove ``lane_done[k]`` as a pulse of one core cycle, which a
 receiver on ``ring_clk`` can miss. Release 1.2 drives the flag above.

@@ -49,15 +49,19 @@ passes one check fewer (28 and 29 in place of 29 and 30).
 ## Targets and results
 
 The table gives each target of the specification against the figures of
-both revisions and the runs that made them. Runs are listed in
+all four levels and the runs that made them. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
-something, and the sign-off figures of both levels are in
-[runs/signoff.csv](runs/signoff.csv), written by runs R7 and R7B. The
-figures come from commit b119ec5 and run SO7, the release run of
-1.1, which built both revisions to GDS (layouts F7 and RB4), ran both
-sign-off levels and every own check
+something, and the sign-off figures of all four levels are in
+[runs/signoff.csv](runs/signoff.csv), written by runs R7 and R7B for the
+base levels and by R9 and R9B for the ECO levels. The base levels'
+figures come from commit b119ec5 and run SO7, the release run of 1.1,
+which built both revisions to GDS (layouts F7 and RB4), ran both sign-off
+levels and every own check
 ([runs/SO7_release.rst](runs/SO7_release.rst), excerpts of the reports in
-[runs/signoff_SO7/](runs/signoff_SO7/)). The last column of figures is
+[runs/signoff_SO7/](runs/signoff_SO7/)). The ECO levels' figures come
+from whole sign-off runs on layouts EA1 and EB1 (R8 and R8B at commit
+7372258, R9 and R9B at commit 70da483) and their own checks from run C1
+([runs/E1_eco1.rst](runs/E1_eco1.rst)). The last column of figures is
 release 1.0's (run SO6), for comparison.
 
 Level `edec` (revision A) and level `edec_revb` (revision B) both passed
@@ -175,13 +179,17 @@ the bench with coverage and mutants through the sign-off command,
 synthesis, placement of both revisions, the floorplan check and its
 self-test, the spare cell check of both placed revisions and its
 self-test, the pin comparison of the two revisions and its self-test,
-equivalence of the placed netlist, and the early sign-off checks.
-`.ci/run` installs what it needs and calls `make ci`. `make signoff`
-builds both revisions to GDS, runs the whole sign-off command on both
-levels and every own check, and ends with a summary line for each; it
-takes about three hours on 15 cores. `make views` writes the hand-off
-views of both revisions into build/views. `make help` lists the other
-targets.
+equivalence of the placed netlist, the early sign-off checks, and the
+bench of the ECO 1 patch through the sign-off command. `.ci/run` installs
+what it needs and calls `make ci`. `make signoff` builds both revisions
+to GDS and their ECO 1 layouts, runs the whole sign-off command on all
+four levels and every own check, and ends with a summary line for each;
+the two revisions run side by side, each sign-off run on 7 cores
+(`SIGNOFF_ARGS`), and the whole run has not yet been timed. `make
+eco-final` and `make revb-eco-final` build the ECO layouts alone, and
+`make eco-checks` and `make revb-eco-checks` run the own checks on them.
+`make views` writes the hand-off views of both revisions and both ECO
+layouts into build/views. `make help` lists the other targets.
 
 The project needs the installed sign-off command `signoff`; only its
 SIGNOFF PASS counts as signed off. The design tools, their versions and
@@ -200,6 +208,7 @@ OpenROAD-flow-scripts runs the layout, and build/ holds every result.
 | constraints/ | SDC of modes func and shift and of the layout flow |
 | flow/ | Layout settings and scripts of both revisions, views and pictures |
 | tools/ | Tool-specific scripts and make includes |
-| signoff/ | Sign-off configuration of both levels, limits and open items |
+| signoff/ | Sign-off configuration of all four levels, limits and open items |
+| eco/ | ECO 1: the RTL and bench patch and the edit list of the spare cells |
 | scripts/ | CI driver, `make signoff` driver and the project's own checks |
 | runs/ | Run table, run records, sign-off record and layout pictures |
