@@ -204,3 +204,25 @@ the SDC of both modes was read alone again with the same slack, and the
 pins of EB1's LEF passed against EA1's. Both LEF files are byte for byte
 those of release 1.1 (run V4), as a change in metal that moves no pin
 should leave them.
+
+9 Sign-off with the third bench patch
+=====================================
+
+R9 and R9B are whole runs of the sign-off command with ``--record`` on EA1
+and EB1, side by side with seven cores each, at commit 70da483, whose bench
+keeps its random states as members in the coverage build. Both levels
+passed, without the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS edec_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS edec_revb_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Coverage reached 99.7% of lines and 99.1% of branches, and the mutants
+93.3% and 80% with the same six survivors as release 1.1 (28, 30, 90, 92,
+107, 109), none in the changed logic. Every other figure equals R8's and
+R8B's, and the worst paths of each mode are in
+``signoff_R9/edec_eco1_worst_paths.rst`` and
+``signoff_R9/edec_revb_eco1_worst_paths.rst``, excerpts of the reports in
+``signoff_R9/``. The runs took 114 and 108 minutes beside each other and,
+for part of the time, beside CI and the views run.

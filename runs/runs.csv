@@ -72,3 +72,5 @@ R8B,7372258,sign-off --record,3,80041,52.2,0,9.2,,0,55632.1,"edec_revb_eco1 on E
 R8C,da851e9,"sign-off --only lock,design,bench,coverage --record",3,,,,,,,,"both ECO levels with the second bench patch: bench passes and its figures are recorded; coverage still fails on run malformed in the coverage build"
 C1,70da483,signoff_all --only lock,3,,,,,,,,"the driver of make signoff with every sign-off run cut to its lock check, both chains side by side (59 minutes): every own check passes on F7, RB4, EA1 and EB1 but the mixed throughput (open)"
 V5,70da483,views,3,,,,,,,,"hand-off views of EA1 and EB1 (make views): both pass their checks, the SDC of both modes read alone again; LEF of each byte for byte release 1.1's (V4); pins of EB1 against EA1 pass"
+R9,70da483,sign-off --record,3,78206,42.8,0,2.1,,0,62734.1,"edec_eco1 on EA1 with the third bench patch: SIGNOFF PASS, 29 passed (coverage 99.7% and 99.1%, mutants 93.3% and 80%, the same six survivors); frozen, equiv, goals pass; figures recorded"
+R9B,70da483,sign-off --record,3,80041,52.2,0,9.2,,0,55632.1,"edec_revb_eco1 on EB1, same bench: SIGNOFF PASS, 29 passed; frozen with pin order, equiv, goals pass; figures recorded"

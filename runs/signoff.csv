@@ -38,7 +38,7 @@ edec_eco1,exceptions,19
 edec_eco1,hold_slack_ns,0.002074
 edec_eco1,max_delays_ns,1
 edec_eco1,period_ns,1.111
-edec_eco1,power_mw,84.976
+edec_eco1,power_mw,84.974
 edec_eco1,setup_slack_ns,0.042771
 edec_eco1,symbols_per_kcycle_per_lane,865.333
 edec_eco1,synth_cells,65657
@@ -81,7 +81,7 @@ edec_revb_eco1,exceptions,19
 edec_revb_eco1,hold_slack_ns,0.009226
 edec_revb_eco1,max_delays_ns,1
 edec_revb_eco1,period_ns,1.111
-edec_revb_eco1,power_mw,84.6748
+edec_revb_eco1,power_mw,84.6715
 edec_revb_eco1,setup_slack_ns,0.052198
 edec_revb_eco1,symbols_per_kcycle_per_lane,865.333
 edec_revb_eco1,synth_cells,65657

@@ -70,7 +70,7 @@ SO7. Every own check of both revisions passes except the throughput on
 mixed page sizes, which stands in [signoff/pending](signoff/pending), so
 the block is **not signed off on that item**.
 
-| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | A after ECO 1 (`edec_eco1`, R8) | B after ECO 1 (`edec_revb_eco1`, R8B) | Run | Release 1.0 (A / B) |
+| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | A after ECO 1 (`edec_eco1`, R9) | B after ECO 1 (`edec_revb_eco1`, R9B) | Run | Release 1.0 (A / B) |
 |---|---|---|---| --- | --- |---|---|
 | Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | +42.8 ps | +52.2 ps | SO7 | +38.4 / +51.7 ps |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | +2.1 ps at FF | +9.2 ps at FF | SO7 | +4.2 / +9.3 ps |
@@ -94,11 +94,11 @@ the block is **not signed off on that item**.
 | Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | 3 XOR2 in use as the edit record lists, all others unused | 3 XOR2 in use as the edit record lists, all others unused | SO7 | none |
 | Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | 865 | 865 | SO7 | 865 |
 | Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | decoding unchanged | decoding unchanged | SO7, T1 | 716 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | coverage check fails: run `malformed` stalls in the coverage build | same | SO7 | same |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | 93.3%, 80% (first bench patch) | same | SO7 | same |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | 99.7% and 99.1% | same RTL and bench | SO7 | same |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | 93.3%, 80% | same RTL and bench | SO7 | same |
 | Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | 78,206 placed, none added | 80,041 placed, none added | SO7 | 76,656 / 78,527 placed |
-| ECO 1: cells added, removed, moved, resized | none | - | - | 0, 0, 0, 0 | 0, 0, 0, 0 | R8, R8B | - |
-| ECO 1: nets rerouted | the 12 nets of the edit list | - | - | 12 | 12 | R8, R8B | - |
+| ECO 1: cells added, removed, moved, resized | none | - | - | 0, 0, 0, 0 | 0, 0, 0, 0 | R9, R9B | - |
+| ECO 1: nets rerouted | the 12 nets of the edit list | - | - | 12 | 12 | R9, R9B | - |
 | ECO 1: masks touched | as few as the router allows | - | - | 13 (M1 to M7, V1 to V6) | 11 (M1 to M6, V1 to V5) | EA1, EB1 | - |
 
 ## Status
@@ -138,7 +138,9 @@ not measured, and the hand-off views of the ECO layouts are not yet part
 of a release. The whole sign-off runs of the ECO levels (R8, R8B) passed
 every check but coverage, which failed through a fault of the coverage
 build of the simulator used by the sign-off command; the bench now works
-round it (commit 70da483) and ECO_R9_STATUS. The DRC
+round it (commit 70da483), and with it both ECO levels passed the whole
+sign-off command with SIGNOFF PASS, 29 checks, without the release bars
+(runs R9 and R9B). The DRC
 check drew 7 of the 31 windows that hold the ECO's rerouted nets in
 revision A and 3 of 23 in revision B, so the rest of the ECO's wiring has
 not been checked by the deck.
