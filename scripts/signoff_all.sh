@@ -4,10 +4,12 @@
 # ----------------------------------------------------------------------------
 # Usage: scripts/signoff_all.sh [SIGNOFF_ARGS...]
 #
-# Synthesis, revision A's placement and the ECO's patched sources are built
-# first. The two revisions then run side by side, each as one chain: base
-# layout, ECO layout, then the base level's sign-off beside its own checks,
-# then the ECO level's sign-off beside the ECO's own checks. Every step runs even
+# Synthesis, revision A's placement and scan netlist and the ECO's patched
+# sources are built first. The two revisions then run side by side, each as
+# one chain: base layout, ECO layout, then the base level's sign-off beside
+# its own checks, then the ECO level's sign-off beside the ECO's own checks.
+# Revision B's pins are compared with revision A's once both chains have
+# ended. Every step runs even
 # when an earlier one fails, except those that need a layout that did not
 # build. An own check that fails while it stands in signoff/pending is OPEN
 # and does not fail the run. Each step's log is in build/signoff_all/, and
@@ -22,7 +24,8 @@ mkdir -p "$LOG_DIR"
 started_all=$SECONDS
 
 # Revision B's chain must not remake revision A's placement, which the
-# shared part built and revision A's chain reads.
+# shared part built and revision A's chain reads. The shared part builds
+# revision A's scan netlist, which revision B's layout starts from.
 SCAN_NETLIST=$PWD/build/layout/edec_scan.v
 REVB_MAKE_ARGS=(-o "$SCAN_NETLIST")
 
@@ -58,7 +61,7 @@ skip() {
 # ============================================================================
 SHARED=$LOG_DIR/summary_shared.txt
 step "$SHARED" edec synthesis make synth
-step "$SHARED" edec placement make place
+step "$SHARED" edec placement make place "$SCAN_NETLIST"
 step "$SHARED" edec_eco1 patched-rtl make eco-source eco-synth
 step "$SHARED" edec check-throughput make check-throughput
 
@@ -106,7 +109,6 @@ chain_b() {
     for check in skew slvt power fourstate scan spares; do
       step "$summary" edec_revb "check-$check" make "revb-check-$check"
     done
-    step "$summary" edec_revb pin-compare make pin-compare
     wait $base_signoff
     if [ $eco_layout -eq 0 ]; then
       step "$summary" edec_revb_eco1 signoff signoff run signoff/edec_revb_eco1.toml "$@" &
@@ -128,7 +130,9 @@ chain_a "$@" &
 chain_b "$@" &
 wait
 
-# The ECO layouts' pins, revision B's against revision A's
+# Revision B's pins against revision A's, base and ECO layouts, once both
+# chains have ended
+step "$LOG_DIR/summary_b.txt" edec_revb pin-compare make pin-compare
 step "$LOG_DIR/summary_b.txt" edec_revb_eco1 pin-compare make pin-compare PIN_STAGE=eco1
 
 cat "$SHARED" "$LOG_DIR/summary_a.txt" "$LOG_DIR/summary_b.txt" > "$LOG_DIR/summary.txt"
