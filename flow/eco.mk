@@ -11,7 +11,8 @@ ECO_DESIGN    = $(ECO_SOURCE)/design.json
 ECO_SYNTH_DIR = build/$(ECO_NAME)/synth
 ECO_SIGNOFF   = signoff run signoff/edec_$(ECO_NAME).toml
 
-.PHONY: eco-source eco-synth eco-final eco-bench-signoff revb-eco-final eco-checks revb-eco-checks eco-picture
+.PHONY: eco-source eco-synth eco-final eco-bench-signoff revb-eco-final eco-checks revb-eco-checks eco-picture \
+        eco-check-drc eco-check-drc-selftest
 
 # ============================================================================
 # Patched sources
@@ -99,7 +100,7 @@ revb-eco-final: $(REVB_NETLIST)
 	$(REVB_MAKE) eco-final
 
 # The own checks judge the ECO layout with the patched bench.
-ECO_CHECKS     = skew slvt power fourstate scan spares
+ECO_CHECKS     = skew slvt power fourstate scan spares drc
 ECO_CHECK_VARS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_DIR=$(LAYOUT_BUILD)/checks_$(ECO_NAME) \
                  CHECK_BENCH=$(ECO_SOURCE)/tb/edec_tb.sv CHECK_SPARES_USED=$(ECO_REPORTS)/eco_edits.rpt
 
@@ -115,6 +116,23 @@ eco-check-layout-check:
 
 eco-check-%:
 	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_VARS)
+
+# The router's rule check over the ECO layout's die stands in for the
+# sign-off drc check on the windows of the ECO's wire that no draw reached
+# (signoff/pending). The self-test moves a spare in use and must find
+# markers on the rerouted nets.
+ECO_DRC_DIR  = $(LAYOUT_BUILD)/checks_$(ECO_NAME)/drc
+ECO_DRC_VARS = ECO_DRC_DB=$(ECO_RESULTS)/6_final.odb ECO_DRC_EDITS=$(ECO_REPORTS)/eco_edits.rpt
+
+eco-check-drc:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "ECODRC FAIL: $(ECO_RESULTS)/6_final.odb is missing"; exit 1; }
+	$(ECO_DRC_VARS) ECO_DRC_DIR=$(ECO_DRC_DIR) \
+	  scripts/run_check.sh $(ECO_DRC_DIR)/drc.log ECODRC $(CHECK_LAYOUT_CMD) scripts/eco_drc.tcl
+
+eco-check-drc-selftest:
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "ECODRC FAIL: $(ECO_RESULTS)/6_final.odb is missing"; exit 1; }
+	$(ECO_DRC_VARS) ECO_DRC_DIR=$(ECO_DRC_DIR)_selftest ECO_DRC_PROBE=1 \
+	  scripts/run_check.sh $(ECO_DRC_DIR)_selftest/drc.log ECODRC $(CHECK_LAYOUT_CMD) scripts/eco_drc.tcl
 
 revb-eco-check-layout-check:
 	$(REVB_MAKE) eco-check-layout-check LAYOUT_CHECK_ARGS="$(REVB_LAYOUT_CHECK_ARGS)"

@@ -187,6 +187,15 @@ DRC windows of an ECO's nets           Self-test: a probe net that lies in two
 Masks of an ECO                        Without the technology LEF the vias of
 (``scripts/eco_masks.py``)             the nets have no layers and the report
                                        stops with exit 1
+Router's rule check over an ECO        ``make eco-check-drc-selftest`` (and
+layout (``scripts/eco_drc.tcl``)       ``revb-eco-check-drc-selftest``) moves the
+                                       first spare of the edit record four
+                                       sites east in memory: 7 markers on EA1
+                                       (spare_79_xor2_0) and 5 on EB1
+                                       (spare_88_xor2_0), all on rerouted
+                                       nets, and the self-test passes only
+                                       when markers are found; the unmoved
+                                       layouts give 0 (run ED1)
 ECO edit list                          An edit naming a source prefix without
 (``flow/eco_spares.tcl``)              the netlist's brackets matched no input
                                        of the next-state gate and the stage

@@ -82,7 +82,7 @@ chain_a() {
     if [ $eco_layout -eq 0 ]; then
       step "$summary" edec_eco1 signoff signoff run signoff/edec_eco1.toml "$@" &
       local eco_signoff=$!
-      for check in layout-check skew slvt power fourstate scan spares; do
+      for check in layout-check skew slvt power fourstate scan spares drc; do
         step "$summary" edec_eco1 "check-$check" make "eco-check-$check"
       done
       wait $eco_signoff
@@ -113,7 +113,7 @@ chain_b() {
     if [ $eco_layout -eq 0 ]; then
       step "$summary" edec_revb_eco1 signoff signoff run signoff/edec_revb_eco1.toml "$@" &
       local eco_signoff=$!
-      for check in layout-check skew slvt power fourstate scan spares; do
+      for check in layout-check skew slvt power fourstate scan spares drc; do
         step "$summary" edec_revb_eco1 "check-$check" make "revb-eco-check-$check"
       done
       wait $eco_signoff
