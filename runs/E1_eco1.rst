@@ -152,12 +152,57 @@ in revision A, from ``s_axis_tvalid`` to ``distributor.s_tready``, at
 =============
 
 ``scripts/drc_windows.py --nets`` splits the wire of the 12 rerouted nets
-over the DRC grid. In revision A they run through 31 windows, of which R8
-drew 7. In revision B they run through 23, of which R8B drew 3. The other
-windows that hold the ECO's wires (24 and 20) have not been checked by the
-deck. The whole nets count as new, since the router laid each of them
-again. A try that kept the wires of the nets that only gain a load touched
-23 windows of revision A, not fewer masks, and was not taken further.
+over the DRC grid. On the final DEFs that runs R9 and R9B read, the nets
+run through 30 windows of revision A, of which R9's draw (the default
+seed) holds 6, and 22 of revision B, of which R9B's holds 2. An earlier
+count on R8's draw gave 31 and 7, and 23 and 3; R8's folders were removed
+before the recount, so the difference was not traced. The whole nets count
+as new, since the router laid each of them again. A try that kept the
+wires of the nets that only gain a load touched 23 windows of revision A,
+not fewer masks, and was not taken further.
+
+The drc check takes no list of windows: each run draws a fifth of the die,
+weighted by signal wire, and ``--seed`` draws another fifth. Runs of
+``signoff run ... --only drc --seed N`` for seeds 2 to 9 on both ECO levels
+were stopped once they had written their window clips, before the deck
+started, so the windows below were drawn but not checked by those runs:
+
+=========  ===================================  ===================================
+Seed       ECO windows drawn, EA1 (of 30)       ECO windows drawn, EB1 (of 22)
+=========  ===================================  ===================================
+1 (R9)     6, checked                           2, checked
+2          4                                    3
+3          9                                    5
+4          9                                    5
+5          5                                    8
+6          9                                    6
+7          4                                    3
+8          6                                    3
+9          5                                    6
+1 to 9     19                                   17
+=========  ===================================  ===================================
+
+Eleven windows of revision A (columns 4 and 6 of rows 20 and 21, columns
+21 to 24 of rows 19 to 21, column 11 of rows 17 and 18) and five of
+revision B (4,20; 10,15; 21 to 23 of row 16) are in no draw of the nine
+seeds. The draw favours windows with more signal wire: ten of revision A's
+eleven and all five of revision B's hold less than the median window
+(746 and 1,066 um), down to 10 um, while window 6,20 of revision A lies
+in the upper fifth. A full drc run takes about 90 minutes on 7 cores.
+Checking the 19 and 17 drawn windows takes seeds 3, 4, 6 and 8 on EA1 and
+seeds 2, 3, 5, 6 and 9 on EB1, nine runs that were not made, and the other
+windows may take many more seeds. The item
+stands in ``signoff/pending`` as ``eco_drc_windows``, with the reason
+starting 'tool:'.
+
+Standing in for it, own check ``eco-check-drc`` (``scripts/eco_drc.tcl``)
+runs the detailed router's rule check over the whole die of each ECO
+layout's final database, which holds every rerouted net and spare in use,
+and fails on any marker. Its rules are the router's reading of the
+technology LEF, not the KLayout deck's. Run ED1 (commit 9144ff5): 0 markers
+on EA1 and on EB1; its self-test, which moves the first spare in use four
+sites east, gives 7 markers on EA1 and 5 on EB1, all on rerouted nets
+(``runs/checks.rst``).
 
 7 The chains of make signoff
 ============================

@@ -74,3 +74,5 @@ C1,70da483,signoff_all --only lock,3,,,,,,,,"the driver of make signoff with eve
 V5,70da483,views,3,,,,,,,,"hand-off views of EA1 and EB1 (make views): both pass their checks, the SDC of both modes read alone again; LEF of each byte for byte release 1.1's (V4); pins of EB1 against EA1 pass"
 R9,70da483,sign-off --record,3,78206,42.8,0,2.1,,0,62734.1,"edec_eco1 on EA1 with the third bench patch: SIGNOFF PASS, 29 passed (coverage 99.7% and 99.1%, mutants 93.3% and 80%, the same six survivors); frozen, equiv, goals pass; figures recorded"
 R9B,70da483,sign-off --record,3,80041,52.2,0,9.2,,0,55632.1,"edec_revb_eco1 on EB1, same bench: SIGNOFF PASS, 29 passed; frozen with pin order, equiv, goals pass; figures recorded"
+DW1,8f93bcd,sign-off --only drc (stopped),3,,,,,,,,"seeds 2 to 9 on edec_eco1 and edec_revb_eco1, each stopped once its window clips were written and before the deck ran: with seed 1 the draws reach 19 of the 30 windows of EA1 and 17 of the 22 of EB1 that hold the ECO's wire; nothing checked (runs/E1_eco1.rst, section 6)"
+ED1,9144ff5,own check eco-check-drc,3,,,,,,0,,"router's rule check over the whole die of EA1 and EB1: 0 markers on each; its self-test (a spare in use moved four sites east) 7 and 5 markers, all on rerouted nets"
