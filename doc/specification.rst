@@ -1150,4 +1150,8 @@ added, removed, moved or resized, and at most 12 nets rerouted, the four
 of each edit. The equivalence check compares each ECO netlist with the
 patched RTL's netlist. Every own check of section 13.3 runs on both ECO
 layouts with the patched bench, and the spare cell check requires exactly
-the spares of the edit record in use.
+the spares of the edit record in use. The sign-off command's drc check
+draws a fifth of the die's windows and most windows of the ECO's wire are
+in no draw, so the router's rule check over each ECO layout's whole die
+stands in for them (``make eco-check-drc``), and the item stands open in
+``signoff/pending``.

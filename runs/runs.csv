@@ -76,3 +76,7 @@ R9,70da483,sign-off --record,3,78206,42.8,0,2.1,,0,62734.1,"edec_eco1 on EA1 wit
 R9B,70da483,sign-off --record,3,80041,52.2,0,9.2,,0,55632.1,"edec_revb_eco1 on EB1, same bench: SIGNOFF PASS, 29 passed; frozen with pin order, equiv, goals pass; figures recorded"
 DW1,8f93bcd,sign-off --only drc (stopped),3,,,,,,,,"seeds 2 to 9 on edec_eco1 and edec_revb_eco1, each stopped once its window clips were written and before the deck ran: with seed 1 the draws reach 19 of the 30 windows of EA1 and 17 of the 22 of EB1 that hold the ECO's wire; nothing checked (runs/E1_eco1.rst, section 6)"
 ED1,9144ff5,own check eco-check-drc,3,,,,,,0,,"router's rule check over the whole die of EA1 and EB1: 0 markers on each; its self-test (a spare in use moved four sites east) 7 and 5 markers, all on rerouted nets"
+SO8,759d540,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"release 1.2: make signoff from a clean checkout with the release bars, two chains side by side (196 minutes); edec SIGNOFF PASS (29 passed) on F7 rebuilt byte for byte; record check equal to runs/signoff.csv; own checks pass but mixed throughput (pending)"
+SO8B,759d540,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed) on RB4 rebuilt byte for byte; frozen logic and pin order, own checks, spares and pin comparison pass"
+SO8C,759d540,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"same run: edec_eco1 SIGNOFF PASS (30 passed) on EA1 rebuilt byte for byte from F7 by the ECO stage; frozen, goals, equiv and record pass; ECO own checks pass (3 spares in use)"
+SO8D,759d540,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco1 SIGNOFF PASS (30 passed) on EB1 rebuilt byte for byte from RB4; frozen with pin order, goals, equiv and record pass; ECO own checks and pins against EA1 pass"

@@ -16,22 +16,22 @@ their base layers, so that a late change can be made in metal alone. The
 first such change, ECO 1, makes each `lane_done` output a flag that
 toggles once a page instead of a one-cycle pulse, with one spare XOR2 a
 lane, on release 1.1's layouts of both revisions (levels `edec_eco1` and
-`edec_revb_eco1`). It is the content of release 1.2, which is not yet
-released.
+`edec_revb_eco1`). It is the content of release 1.2 (commit 759d540,
+signed off by run SO8).
 
 ![Revision A, layout F7: standard cells coloured by unit, with the spare cell islands, the SRAMs and the pins](runs/F7_units.png)
 
 ## Releases
 
 Each release is one `make signoff` from a clean checkout of its commit
-with the sign-off command's release bars. The commits are tagged `v1.0`
-and `v1.1` where the repository carries its tags.
+with the sign-off command's release bars. The commits are tagged `v1.0`,
+`v1.1` and `v1.2` where the repository carries its tags.
 
 | Version | Commit | Signed off by | Layouts | What changed |
 |---|---|---|---|---|
 | 1.0 | 36412be | SO6 ([record](runs/SO6_release.rst)) | F6, RB3 | First release of both revisions |
 | 1.1 | b119ec5 | SO7 ([record](runs/SO7_release.rst)) | F7, RB4 | 96 islands of spare cells in both revisions, their check in `make signoff` and CI; RTL and floorplan unchanged |
-| 1.2 | not yet | not yet (see Status) | F7, RB4 and ECO layouts EA1, EB1 | ECO 1: `lane_done` flags that toggle, in metal alone on 1.1's base layers, as a patch in eco/ and a script on the routed databases |
+| 1.2 | 759d540 | SO8 ([record](runs/SO8_release.rst)) | F7, RB4 and ECO layouts EA1, EB1 | ECO 1: `lane_done` flags that toggle, in metal alone on 1.1's base layers, as a patch in eco/ and a script on the routed databases |
 
 Release 1.0 still builds from its commit: a clone of 36412be rebuilt its
 synthesis and placement (run P10), and the placed DEF is byte for byte
@@ -39,12 +39,17 @@ layout F6's. The hand-off views of release 1.1 (run V4) were written with
 the view check of commit a206cac, which holds OpenSTA's reading of mode
 shift's SDC to a lower bound. The commits after b119ec5 change only that
 check, the documents and the run records, none of which the layout, the
-sign-off runs or the own checks use.
+sign-off runs or the own checks use. Release 1.2 builds the four levels
+from commit 759d540 (run SO8, 196 minutes). The commits after it add the
+router's rule check over the ECO layouts (`make eco-check-drc`, run ED1)
+to the ECO's own checks and to `make signoff`, the pending row of the
+ECO's DRC windows, and the run records and documents; the layouts, the
+sign-off configurations and the other checks are as SO8 ran them.
 
 The lock check compares the sign-off limits with the locked copy that is
 kept outside the repository. In a checkout without that copy beside it,
 the check has nothing to compare and is not applicable, so each level
-passes one check fewer (28 and 29 in place of 29 and 30).
+passes one check fewer (28, 29, 29 and 29 in place of 29, 30, 30 and 30).
 
 ## Targets and results
 
@@ -53,52 +58,55 @@ all four levels and the runs that made them. Runs are listed in
 [runs/runs.csv](runs/runs.csv), with a record of each that decided
 something, and the sign-off figures of all four levels are in
 [runs/signoff.csv](runs/signoff.csv), written by runs R7 and R7B for the
-base levels and by R9 and R9B for the ECO levels. The base levels'
-figures come from commit b119ec5 and run SO7, the release run of 1.1,
-which built both revisions to GDS (layouts F7 and RB4), ran both sign-off
-levels and every own check
-([runs/SO7_release.rst](runs/SO7_release.rst), excerpts of the reports in
-[runs/signoff_SO7/](runs/signoff_SO7/)). The ECO levels' figures come
-from whole sign-off runs on layouts EA1 and EB1 (R8 and R8B at commit
-7372258, R9 and R9B at commit 70da483) and their own checks from run C1
-([runs/E1_eco1.rst](runs/E1_eco1.rst)). The last column of figures is
+base levels and by R9 and R9B for the ECO levels. Every figure comes from
+commit 759d540 and run SO8, the release run of 1.2, which built both
+revisions and both ECO layouts to GDS (F7, RB4, EA1 and EB1), ran all four
+sign-off levels with the release bars and every own check
+([runs/SO8_release.rst](runs/SO8_release.rst), excerpts of the reports in
+[runs/signoff_SO8/](runs/signoff_SO8/)); its record check found every
+figure equal to runs/signoff.csv. The ECO itself is recorded in
+[runs/E1_eco1.rst](runs/E1_eco1.rst). The last column of figures is
 release 1.0's (run SO6), for comparison.
 
-Level `edec` (revision A) and level `edec_revb` (revision B) both passed
-the whole sign-off command with SIGNOFF PASS under the release bars in
-SO7. Every own check of both revisions passes except the throughput on
-mixed page sizes, which stands in [signoff/pending](signoff/pending), so
-the block is **not signed off on that item**.
+All four levels, `edec` (revision A), `edec_revb` (revision B),
+`edec_eco1` and `edec_revb_eco1`, passed the whole sign-off command with
+SIGNOFF PASS under the release bars in SO8. Every own check of the four
+layouts passes except the throughput on mixed page sizes, which stands in
+[signoff/pending](signoff/pending), so the block is **not signed off on
+that item**. The DRC windows that hold the ECO's rerouted wire were mostly
+not drawn by the sign-off command's drc check; that item stands in
+signoff/pending as a tool item, with the router's rule check standing in
+(see Status).
 
-| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | A after ECO 1 (`edec_eco1`, R9) | B after ECO 1 (`edec_revb_eco1`, R9B) | Run | Release 1.0 (A / B) |
+| Target | Specification | Revision A (`edec`) | Revision B (`edec_revb`) | A after ECO 1 (`edec_eco1`) | B after ECO 1 (`edec_revb_eco1`) | Run | Release 1.0 (A / B) |
 |---|---|---|---| --- | --- |---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | +42.8 ps | +52.2 ps | SO7 | +38.4 / +51.7 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | +2.1 ps at FF | +9.2 ps at FF | SO7 | +4.2 / +9.3 ps |
-| Skew of core_clk registers | 80 ps | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | SO7 | 22.9 / 30.7 ps |
-| Clock insertion delay | recorded | 395 ps at SS in mode shift, 366 ps in func | 387 ps at SS in mode shift, 358 ps in func | 395 ps at SS in mode shift | 387 ps at SS in mode shift | SO7 | 384 / 386 ps in shift |
-| Clock-pin slew at TT | 60 ps | 27.4 ps | 30.1 ps | 27.4 ps | 30.1 ps | SO7 | 27.2 / 36.3 ps |
-| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | pass | pass | SO7 | pass / pass |
-| Static IR drop per rail | 2% | 1.72% (12.1 mV) | 1.67% (11.7 mV) | 1.72% | 1.67% | SO7 | 1.72% / 1.78% |
-| Power on the sustained workload | recorded | 85.0 mW (62.5 mW in SRAMs) | 84.7 mW (62.5 mW in SRAMs) | 85.0 mW | 84.7 mW | SO7 | 84.4 / 84.0 mW |
-| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | same | same | SO7 | same |
-| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | same | same | SO7 | same |
-| Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | same placement | same placement | SO7 | 51.9% / 58.5% routed |
-| Revision B's logic and pin order | revision A's | - | frozen check passes | - | frozen check passes (base layers, pins, outline, pin order) | SO7 | pass |
-| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | - | pass against EA1 | SO7 | same |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 7 of the 31 windows that hold ECO wire) | clean (DRC on 118 of 588 windows; 3 of the 23 that hold ECO wire) | SO7, D5 | clean |
-| SLVT share of cells | 32% | 2.88% | 6.28% | 2.88% | 6.28% | SO7 | 2.16% / 4.15% |
-| Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | 14.8% | 14.4% | SO7 | 12.8% / 12.7% |
-| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains | 23 chains | SO7 | 23 chains |
-| Control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | SO7 | none |
-| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | SO7 | 24 of 24 |
-| Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | 3 XOR2 in use as the edit record lists, all others unused | 3 XOR2 in use as the edit record lists, all others unused | SO7 | none |
-| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | 865 | 865 | SO7 | 865 |
-| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | decoding unchanged | decoding unchanged | SO7, T1 | 716 |
-| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | 99.7% and 99.1% | same RTL and bench | SO7 | same |
-| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | 93.3%, 80% | same RTL and bench | SO7 | same |
-| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | 78,206 placed, none added | 80,041 placed, none added | SO7 | 76,656 / 78,527 placed |
-| ECO 1: cells added, removed, moved, resized | none | - | - | 0, 0, 0, 0 | 0, 0, 0, 0 | R9, R9B | - |
-| ECO 1: nets rerouted | the 12 nets of the edit list | - | - | 12 | 12 | R9, R9B | - |
+| Setup at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | slack >= 0 | +42.8 ps | +52.2 ps | +42.8 ps | +52.2 ps | SO8 | +38.4 / +51.7 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.1 ps at FF | +9.2 ps at FF | +2.1 ps at FF | +9.2 ps at FF | SO8 | +4.2 / +9.3 ps |
+| Skew of core_clk registers | 80 ps | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | 31.7 ps (own check 34.6 ps) | 29.8 ps (own check 32.3 ps) | SO8 | 22.9 / 30.7 ps |
+| Clock insertion delay | recorded | 395 ps at SS in mode shift, 366 ps in func | 387 ps at SS in mode shift, 358 ps in func | 395 ps at SS in mode shift | 387 ps at SS in mode shift | SO8 | 384 / 386 ps in shift |
+| Clock-pin slew at TT | 60 ps | 27.4 ps | 30.1 ps | 27.4 ps | 30.1 ps | SO8 | 27.2 / 36.3 ps |
+| Port budgets (450, 500, 2,000 ps) | as written | sdc and constrained checks pass | sdc and constrained checks pass | pass | pass | SO8 | pass / pass |
+| Static IR drop per rail | 2% | 1.72% (12.1 mV) | 1.67% (11.7 mV) | 1.72% | 1.67% | SO8 | 1.72% / 1.78% |
+| Power on the sustained workload | recorded | 85.0 mW (62.5 mW in SRAMs) | 84.7 mW (62.5 mW in SRAMs) | 85.0 mW | 84.7 mW | SO8 | 84.4 / 84.0 mW |
+| Die area | A 65,000 um2, B 57,950 um2 | 64,925.6 um2 | 57,711.6 um2 | same | same | SO8 | same |
+| Die width over height | A 1.15 to 1.25 | 1.193 | 1.342, revision A's width | same | same | SO8 | same |
+| Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | same placement | same placement | SO8 | 51.9% / 58.5% routed |
+| Revision B's logic and pin order | revision A's | - | frozen check passes | - | frozen check passes (base layers, pins, outline, pin order) | SO8 | pass |
+| Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | - | pass against EA1 | SO8 | same |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 6 of the 30 windows that hold ECO wire, the router's rule check over the die 0 markers) | clean (DRC on 118 of 588 windows; 2 of the 22 that hold ECO wire, the router's rule check 0 markers) | SO8, D5, ED1 | clean |
+| SLVT share of cells | 32% | 2.88% | 6.28% | 2.88% | 6.28% | SO8 | 2.16% / 4.15% |
+| Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | 14.8% | 14.4% | SO8 | 12.8% / 12.7% |
+| Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains | 23 chains | SO8 | 23 chains |
+| Control outputs after reset | none unknown | none unknown | none unknown | none unknown | none unknown | SO8 | none |
+| Gate simulation of both netlists | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | SO8 | 24 of 24 |
+| Spare cells | every island present, placed, tied, clocked, unused, within 24 um of every placed cell | 96 islands, farthest cell 21.8 um | 96 islands, farthest cell 21.0 um | 3 XOR2 in use as the edit record lists, all others unused | 3 XOR2 in use as the edit record lists, all others unused | SO8 | none |
+| Sustained symbols per 1,000 cycles per lane | 800 | 865 | 865 (same RTL and bench) | 865 | 865 | SO8 | 865 |
+| Mixed page sizes, symbols per 1,000 cycles per lane | 800 | 716 (open; at most 746.9 for any schedule) | same RTL | decoding unchanged | decoding unchanged | SO8, T1 | 716 |
+| Lines and branches covered | 90% | 99.7% and 99.1% | same RTL and bench | 99.7% and 99.1% | same RTL and bench | SO8 | same |
+| Mutants caught (all, control) | 85%, 70% | 93.3%, 80% | same RTL and bench | 93.3%, 80% | same RTL and bench | SO8 | same |
+| Cells | about 50,000, at most 100,000 | 64,766 synthesized, 78,206 placed | 80,041 placed | 78,206 placed, none added | 80,041 placed, none added | SO8 | 76,656 / 78,527 placed |
+| ECO 1: cells added, removed, moved, resized | none | - | - | 0, 0, 0, 0 | 0, 0, 0, 0 | R9, R9B; goals pass in SO8 | - |
+| ECO 1: nets rerouted | the 12 nets of the edit list | - | - | 12 | 12 | R9, R9B; goals pass in SO8 | - |
 | ECO 1: masks touched | as few as the router allows | - | - | 13 (M1 to M7, V1 to V6) | 11 (M1 to M6, V1 to V5) | EA1, EB1 | - |
 
 ## Status
@@ -116,8 +124,8 @@ cells, mixed-page throughput with its bound, pins of revision B against
 revision A), each seen to fail on a bad input
 ([runs/checks.rst](runs/checks.rst)), the DRC draws of further seeds on
 both layouts, one `make signoff` from a clean checkout with SIGNOFF PASS
-on both levels under the release bars for each release (SO6 and SO7),
-releases 1.0 and 1.1, and CI with coverage.
+on every level under the release bars for each release (SO6, SO7 and
+SO8), releases 1.0, 1.1 and 1.2, and CI with coverage.
 
 Release 1.2, ECO 1 (Carbondale-EDEC Specification, section 14): the
 change is specified (Interface Description, section 7.1) and reviewed
@@ -129,21 +137,26 @@ reroutes the 12 touched nets alone (layouts EA1 and EB1); levels
 tables and goals; every own check runs on both ECO layouts; `make
 signoff` runs the two revisions' chains side by side with their ECO
 levels; CI applies the patch and runs the bench through the sign-off
-command. The record of the ECO is
-[runs/E1_eco1.rst](runs/E1_eco1.rst).
+command; `make views` writes the ECO layouts' views (run V5), which are
+release 1.2's. Run SO8, one `make signoff` from a clean checkout of
+commit 759d540 with the release bars, gave SIGNOFF PASS on all four levels
+in 196 minutes, with the two chains side by side on 15 cores, and every
+own check passed but the mixed-page throughput. The record of the ECO is
+[runs/E1_eco1.rst](runs/E1_eco1.rst), and that of the release run
+[runs/SO8_release.rst](runs/SO8_release.rst).
 
-Open for release 1.2: no `make signoff` of the four levels from a clean
-checkout has been run, so release 1.2 is not signed off, its duration is
-not measured, and the hand-off views of the ECO layouts are not yet part
-of a release. The whole sign-off runs of the ECO levels (R8, R8B) passed
-every check but coverage, which failed through a fault of the coverage
-build of the simulator used by the sign-off command; the bench now works
-round it (commit 70da483), and with it both ECO levels passed the whole
-sign-off command with SIGNOFF PASS, 29 checks, without the release bars
-(runs R9 and R9B). The DRC
-check drew 7 of the 31 windows that hold the ECO's rerouted nets in
-revision A and 3 of 23 in revision B, so the rest of the ECO's wiring has
-not been checked by the deck.
+Open for release 1.2, with its row in [signoff/pending](signoff/pending)
+(`eco_drc_windows`, a tool item): the DRC windows that hold the ECO's
+rerouted wire. The sign-off command's drc check runs the deck on a draw of
+a fifth of the die's windows, weighted by signal wire, and takes no list of
+windows. Its draw in SO8 (the same as in R9 and R9B) holds 6 of the 30
+such windows of EA1 and 2 of the 22 of EB1; the draws of seeds 2 to 9 (run
+DW1, stopped before the deck ran) would reach 19 and 17, and 11 and 5
+windows are in none of them. Standing in, the router's rule check over the
+whole die of both ECO layouts finds no marker (`make eco-check-drc`, run
+ED1, seen to fail when a spare in use is moved), but its rules are the
+router's, not the deck's, so the rest of the ECO's wiring **has not been
+checked by the deck** ([runs/E1_eco1.rst](runs/E1_eco1.rst), section 6).
 
 Open, with its figure in [signoff/pending](signoff/pending): the throughput
 on mixed page sizes. The bench run `mixed` gives 716 symbols per 1,000
@@ -163,11 +176,16 @@ the deck. The SRAM views are typical only, so the timing
 views and every figure at SS and FF rest on estimates at the SRAM pins
 ([doc/integration.rst](doc/integration.rst)).
 
-Weaknesses of release 1.1: the spare flip-flops, clocked on the ungated
+Weaknesses of releases 1.1 and 1.2: the spare flip-flops, clocked on the ungated
 tree, take the idle ratio to 14.8% in revision A against the limit of
 15%, and hold at FF in revision A is met by 2.1 ps, so a metal change
 that adds clocked logic or loads an SRAM input has little room on either
-([runs/F7_spare_cells.rst](runs/F7_spare_cells.rst)).
+([runs/F7_spare_cells.rst](runs/F7_spare_cells.rst)). ECO 1 changes
+neither figure. The shortest interval between two changes of one lane's
+flag is 8 core cycles on lane 2 by derivation, but the bench reaches only
+10 there (7 on lanes 0 and 1, as derived), and the receiver's counts of
+masked and dropped page ends come from the bench's own model of the
+receiver ([runs/E1_eco1.rst](runs/E1_eco1.rst)).
 
 RTL freeze: the RTL is frozen at commit 8a11d93, and rtl/ has not changed
 since. The layout repair keeps the netlist's logic since commit df0d39c,
@@ -187,7 +205,8 @@ what it needs and calls `make ci`. `make signoff` builds both revisions
 to GDS and their ECO 1 layouts, runs the whole sign-off command on all
 four levels and every own check, and ends with a summary line for each;
 the two revisions run side by side, each sign-off run on 7 cores
-(`SIGNOFF_ARGS`), and the whole run has not yet been timed. `make
+(`SIGNOFF_ARGS`), and from a clean checkout the whole run took 196 minutes
+on 15 cores and 47 GiB (SO8). `make
 eco-final` and `make revb-eco-final` build the ECO layouts alone, and
 `make eco-checks` and `make revb-eco-checks` run the own checks on them.
 `make views` writes the hand-off views of both revisions and both ECO
