@@ -80,3 +80,7 @@ SO8,759d540,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"release 1.2: make 
 SO8B,759d540,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed) on RB4 rebuilt byte for byte; frozen logic and pin order, own checks, spares and pin comparison pass"
 SO8C,759d540,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"same run: edec_eco1 SIGNOFF PASS (30 passed) on EA1 rebuilt byte for byte from F7 by the ECO stage; frozen, goals, equiv and record pass; ECO own checks pass (3 spares in use)"
 SO8D,759d540,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco1 SIGNOFF PASS (30 passed) on EB1 rebuilt byte for byte from RB4; frozen with pin order, goals, equiv and record pass; ECO own checks and pins against EA1 pass"
+SO9,9e44578,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"make signoff from a clean checkout on a replaced machine, sign-off command 1.6d, two chains side by side (133 minutes); edec SIGNOFF PASS (29 passed), record check equal to runs/signoff.csv, every figure equal to SO8's (runs/SO9_repeat.rst)"
+SO9B,9e44578,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed); own checks and pins against revision A pass"
+SO9C,9e44578,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"same run: edec_eco1 SIGNOFF PASS (30 passed); ECO own checks pass, the router's rule check 0 markers; drc draw holds 6 of the 30 windows with ECO wire, as in SO8"
+SO9D,9e44578,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco1 SIGNOFF PASS (30 passed); ECO own checks pass, the router's rule check 0 markers, pins against EA1 pass; drc draw holds 2 of the 22 windows with ECO wire, as in SO8"

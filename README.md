@@ -44,7 +44,13 @@ from commit 759d540 (run SO8, 196 minutes). The commits after it add the
 router's rule check over the ECO layouts (`make eco-check-drc`, run ED1)
 to the ECO's own checks and to `make signoff`, the pending row of the
 ECO's DRC windows, and the run records and documents; the layouts, the
-sign-off configurations and the other checks are as SO8 ran them.
+sign-off configurations and the other checks are as SO8 ran them. On a
+replaced machine, run SO9 repeated `make signoff` with the release bars
+from a clean checkout of commit 9e44578, with the sign-off command's
+version 1.6d: SIGNOFF PASS on all four levels in 133 minutes, every
+figure equal to SO8's, and the router's rule check over both ECO layouts
+clean ([runs/SO9_repeat.rst](runs/SO9_repeat.rst), excerpts in
+[runs/signoff_SO9/](runs/signoff_SO9/)).
 
 The lock check compares the sign-off limits with the locked copy that is
 kept outside the repository. In a checkout without that copy beside it,
@@ -64,7 +70,8 @@ revisions and both ECO layouts to GDS (F7, RB4, EA1 and EB1), ran all four
 sign-off levels with the release bars and every own check
 ([runs/SO8_release.rst](runs/SO8_release.rst), excerpts of the reports in
 [runs/signoff_SO8/](runs/signoff_SO8/)); its record check found every
-figure equal to runs/signoff.csv. The ECO itself is recorded in
+figure equal to runs/signoff.csv. Run SO9 (commit 9e44578, a clean
+checkout on a replaced machine) gave every figure of the table again. The ECO itself is recorded in
 [runs/E1_eco1.rst](runs/E1_eco1.rst). The last column of figures is
 release 1.0's (run SO6), for comparison.
 
@@ -149,7 +156,8 @@ Open for release 1.2, with its row in [signoff/pending](signoff/pending)
 (`eco_drc_windows`, a tool item): the DRC windows that hold the ECO's
 rerouted wire. The sign-off command's drc check runs the deck on a draw of
 a fifth of the die's windows, weighted by signal wire, and takes no list of
-windows. Its draw in SO8 (the same as in R9 and R9B) holds 6 of the 30
+windows. Its draw in SO8 and, with version 1.6d of the command, in SO9
+(the same as in R9 and R9B) holds 6 of the 30
 such windows of EA1 and 2 of the 22 of EB1; the draws of seeds 2 to 9 (run
 DW1, stopped before the deck ran) would reach 19 and 17, and 11 and 5
 windows are in none of them. Standing in, the router's rule check over the
@@ -206,7 +214,8 @@ to GDS and their ECO 1 layouts, runs the whole sign-off command on all
 four levels and every own check, and ends with a summary line for each;
 the two revisions run side by side, each sign-off run on 7 cores
 (`SIGNOFF_ARGS`), and from a clean checkout the whole run took 196 minutes
-on 15 cores and 47 GiB (SO8). `make
+on 15 cores and 47 GiB (SO8), and 133 minutes on the replaced machine of
+the same size (SO9). `make
 eco-final` and `make revb-eco-final` build the ECO layouts alone, and
 `make eco-checks` and `make revb-eco-checks` run the own checks on them.
 `make views` writes the hand-off views of both revisions and both ECO
