@@ -188,12 +188,43 @@ revision B (4,20; 10,15; 21 to 23 of row 16) are in no draw of the nine
 seeds. The draw favours windows with more signal wire: ten of revision A's
 eleven and all five of revision B's hold less than the median window
 (746 and 1,066 um), down to 10 um, while window 6,20 of revision A lies
-in the upper fifth. A full drc run takes about 90 minutes on 7 cores.
-Checking the 19 and 17 drawn windows takes seeds 3, 4, 6 and 8 on EA1 and
-seeds 2, 3, 5, 6 and 9 on EB1, nine runs that were not made, and the other
-windows may take many more seeds. The item
-stands in ``signoff/pending`` as ``eco_drc_windows``, with the reason
-starting 'tool:'.
+in the upper fifth. Inside a whole sign-off run the drc check took 73 to
+109 minutes on 7 cores (SO8).
+
+Tried again with version 1.6d of the sign-off command, on the replaced
+machine: the default draw of SO9 holds the same 6 and 2 windows, and
+stopped runs of seeds 4, 6 and 8 on EA1 and 2, 3, 6 and 9 on EB1 (run DW2)
+drew the counts of the table above, so the draws are those of the earlier
+version. There, a run of ``signoff run ... --only drc --seed N`` took 15
+to 28 minutes on 5 to 7 cores, with two or three such runs side by side
+(runs DS1 and DS2), which made checking by seeds practical. Run DW2 read the draws of
+seeds 10 to 35 on both ECO levels from their window clips, as DW1 did.
+Seed 1, the seeds already run (3 on EA1, 5 on EB1) and the fewest further
+seeds that reach every window that any of seeds 1 to 35 draws were then
+run in full:
+
+==============  ===========================  ========================  =========================
+Level           Seeds run with --only drc    Runs                      ECO windows checked
+==============  ===========================  ========================  =========================
+edec_eco1       1, 3, 8, 11, 12, 18, 19      SO9, DS1, DS2             24 of 30
+edec_revb_eco1  1, 2, 5, 9, 13, 15, 26       SO9B, DS1, DS2            19 of 22
+==============  ===========================  ========================  =========================
+
+The drc check passed in every one of these runs. ``drc_eco_windows/``
+lists each window that holds the ECO's wire, its length of that wire and
+the runs that drew it, as ``scripts/drc_windows.py --nets`` wrote it from
+the runs' reports (generated; the command is at the head of each file).
+
+Six windows of revision A (columns 21 to 24 of row 19, column 24 of rows
+20 and 21) and three of revision B (columns 21 to 23 of row 16) are in no
+draw of seeds 1 to 35, and stay unchecked by the deck. All lie at the
+north-east of the die, where each holds 10 to 108 um of signal wire
+against a median window of 746 um (A) and 1,066 um (B), so the draw,
+weighted by signal wire, seldom reaches them; in window 23,19 of revision
+A the ECO's wire is the only signal wire. They hold 49.3 um of the ECO's
+wire in revision A and 29.7 um in revision B. The command takes no list of
+windows, so the item stands in ``signoff/pending`` as
+``eco_drc_windows``, with the reason starting 'tool:'.
 
 Standing in for it, own check ``eco-check-drc`` (``scripts/eco_drc.tcl``)
 runs the detailed router's rule check over the whole die of each ECO
@@ -202,7 +233,8 @@ and fails on any marker. Its rules are the router's reading of the
 technology LEF, not the KLayout deck's. Run ED1 (commit 9144ff5): 0 markers
 on EA1 and on EB1; its self-test, which moves the first spare in use four
 sites east, gives 7 markers on EA1 and 5 on EB1, all on rerouted nets
-(``runs/checks.rst``).
+(``runs/checks.rst``). ``make signoff`` runs it since commit 9144ff5, and
+in run SO9 it found 0 markers on both ECO layouts again.
 
 7 The chains of make signoff
 ============================

@@ -82,4 +82,7 @@ with version 1.6d. The drc check ran on 135 of revision A's 672 windows and
 record, finds 6 of the 30 windows that hold the ECO's wire drawn on EA1
 and 2 of the 22 on EB1, as before: the command still takes no list of
 windows, and its default draw still leaves 24 and 20 of them unchecked.
-The item stays pending (``runs/E1_eco1.rst``, section 6).
+Runs of the drc check alone with further seeds (DS1 and DS2, after SO9)
+then checked 24 of the 30 and 19 of the 22; the other six and three are in
+no draw of seeds 1 to 35, and the item stays pending
+(``runs/E1_eco1.rst``, section 6).

@@ -84,3 +84,6 @@ SO9,9e44578,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"make signoff from 
 SO9B,9e44578,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb SIGNOFF PASS (30 passed); own checks and pins against revision A pass"
 SO9C,9e44578,sign-off --release,3,78206,42.8,0,2.1,,0,62734.1,"same run: edec_eco1 SIGNOFF PASS (30 passed); ECO own checks pass, the router's rule check 0 markers; drc draw holds 6 of the 30 windows with ECO wire, as in SO8"
 SO9D,9e44578,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco1 SIGNOFF PASS (30 passed); ECO own checks pass, the router's rule check 0 markers, pins against EA1 pass; drc draw holds 2 of the 22 windows with ECO wire, as in SO8"
+DW2,9e44578,sign-off --only drc (stopped),3,,,,,,,,"sign-off command 1.6d: seeds 4, 6, 8 and 10 to 35 on edec_eco1 and 2, 3, 6, 9 and 10 to 35 on edec_revb_eco1, each stopped once its window clips were written: draws of seeds 2 to 9 equal DW1's; with seeds 1 to 35, 24 of the 30 ECO windows of EA1 and 19 of the 22 of EB1 are drawn; nothing checked (runs/E1_eco1.rst, section 6)"
+DS1,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seed 3 on edec_eco1 and seed 5 on edec_revb_eco1, 7 threads each: PASS; with SO9's draw 12 of 30 and 9 of 22 ECO windows checked"
+DS2,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seeds 8, 11, 12, 18, 19 on edec_eco1 and 2, 9, 13, 15, 26 on edec_revb_eco1, 5 or 7 threads, two or three side by side: every run PASS; with SO9 and DS1, 24 of 30 and 19 of 22 ECO windows checked (runs/drc_eco_windows/)"

@@ -100,7 +100,7 @@ signoff/pending as a tool item, with the router's rule check standing in
 | Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | same placement | same placement | SO8 | 51.9% / 58.5% routed |
 | Revision B's logic and pin order | revision A's | - | frozen check passes | - | frozen check passes (base layers, pins, outline, pin order) | SO8 | pass |
 | Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | - | pass against EA1 | SO8 | same |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 6 of the 30 windows that hold ECO wire, the router's rule check over the die 0 markers) | clean (DRC on 118 of 588 windows; 2 of the 22 that hold ECO wire, the router's rule check 0 markers) | SO8, D5, ED1 | clean |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 24 of the 30 windows that hold ECO wire with six further seeds, the router's rule check over the die 0 markers) | clean (DRC on 118 of 588 windows; 19 of the 22 that hold ECO wire with six further seeds, the router's rule check 0 markers) | SO8, D5, DS1, DS2, ED1 | clean |
 | SLVT share of cells | 32% | 2.88% | 6.28% | 2.88% | 6.28% | SO8 | 2.16% / 4.15% |
 | Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | 14.8% | 14.4% | SO8 | 12.8% / 12.7% |
 | Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains | 23 chains | SO8 | 23 chains |
@@ -157,13 +157,17 @@ Open for release 1.2, with its row in [signoff/pending](signoff/pending)
 rerouted wire. The sign-off command's drc check runs the deck on a draw of
 a fifth of the die's windows, weighted by signal wire, and takes no list of
 windows. Its draw in SO8 and, with version 1.6d of the command, in SO9
-(the same as in R9 and R9B) holds 6 of the 30
-such windows of EA1 and 2 of the 22 of EB1; the draws of seeds 2 to 9 (run
-DW1, stopped before the deck ran) would reach 19 and 17, and 11 and 5
-windows are in none of them. Standing in, the router's rule check over the
-whole die of both ECO layouts finds no marker (`make eco-check-drc`, run
-ED1, seen to fail when a spare in use is moved), but its rules are the
-router's, not the deck's, so the rest of the ECO's wiring **has not been
+(the same as in R9 and R9B) holds 6 of the 30 such windows of EA1 and 2
+of the 22 of EB1. Runs of the drc check alone with further seeds, chosen
+from the draws of seeds 1 to 35 (runs DW1 and DW2) so as to reach every
+window that any of them draws, raised that to 24 of 30 and 19 of 22, all
+clean (seeds 3, 8, 11, 12, 18 and 19 on EA1, and 2, 5, 9, 13, 15 and 26
+on EB1, runs DS1 and DS2). Six windows of EA1 and three of EB1, at the
+north-east of the die with little signal wire, are in no draw of those 35
+seeds. Standing in, the router's rule check over the
+whole die of both ECO layouts finds no marker (`make eco-check-drc`, runs
+ED1 and SO9, seen to fail when a spare in use is moved), but its rules are the
+router's, not the deck's, so the ECO's wiring in those nine windows **has not been
 checked by the deck** ([runs/E1_eco1.rst](runs/E1_eco1.rst), section 6).
 
 Open, with its figure in [signoff/pending](signoff/pending): the throughput
