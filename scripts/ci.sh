@@ -10,6 +10,10 @@ failed=0
 failures=()
 mkdir -p build/ci
 
+# Free space where the build folder lies, since a full disk fails steps
+# with messages of their own; and the build folder's size at the end.
+echo "=== disk at start: $(df -Pk build | awk 'NR==2 {printf "%.1f GiB free", $4/1048576}')"
+
 step() {
   local name=$1
   shift
@@ -58,5 +62,7 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
+echo "build folder: $(du -sk build | awk '{printf "%.1f GiB", $1/1048576}')," \
+     "disk: $(df -Pk build | awk 'NR==2 {printf "%.1f GiB free", $4/1048576}')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
