@@ -206,18 +206,23 @@ run in full:
 ==============  ===========================  ========================  =========================
 Level           Seeds run with --only drc    Runs                      ECO windows checked
 ==============  ===========================  ========================  =========================
-edec_eco1       1, 3, 8, 11, 12, 18, 19      SO9, DS1, DS2             24 of 30
-edec_revb_eco1  1, 2, 5, 9, 13, 15, 26       SO9B, DS1, DS2            19 of 22
+edec_eco1       1, 3, 8, 11, 12, 18, 19      SO9C, DS1, DS2            24 of 30
+edec_revb_eco1  1, 2, 5, 9, 13, 15, 26       SO9D, DS1, DS2            19 of 22
 ==============  ===========================  ========================  =========================
 
-The drc check passed in every one of these runs. ``drc_eco_windows/``
-lists each window that holds the ECO's wire, its length of that wire and
-the runs that drew it, as ``scripts/drc_windows.py --nets`` wrote it from
-the runs' reports (generated; the command is at the head of each file).
+The drc check passed in every one of these runs. Runs DC1 and DC1B
+(``runs/DC1_drc_seeds.rst``) ran the same seeds again, since the folders
+of DS1 and DS2 had been removed, and seeds 36 to 44 on both levels; every
+run passed. ``drc_eco_windows/`` lists each window that holds the ECO's
+wire, its length of that wire and the runs that drew it, as
+``scripts/drc_windows.py --nets`` wrote it from the folders of SO9C, SO9D,
+DC1 and DC1B (generated; the command is at the head of each file). With
+all 16 draws of each level the deck has checked 425 of the 672 windows of
+EA1 (93.73% of its signal wire) and 402 of the 588 of EB1 (94.63%).
 
 Six windows of revision A (columns 21 to 24 of row 19, column 24 of rows
 20 and 21) and three of revision B (columns 21 to 23 of row 16) are in no
-draw of seeds 1 to 35, and stay unchecked by the deck. All lie at the
+draw of seeds 1 to 44, and stay unchecked by the deck. All lie at the
 north-east of the die, where each holds 10 to 108 um of signal wire
 against a median window of 746 um (A) and 1,066 um (B), so the draw,
 weighted by signal wire, seldom reaches them; in window 23,19 of revision

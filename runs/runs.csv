@@ -87,3 +87,5 @@ SO9D,9e44578,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_re
 DW2,9e44578,sign-off --only drc (stopped),3,,,,,,,,"sign-off command 1.6d: seeds 4, 6, 8 and 10 to 35 on edec_eco1 and 2, 3, 6, 9 and 10 to 35 on edec_revb_eco1, each stopped once its window clips were written: draws of seeds 2 to 9 equal DW1's; with seeds 1 to 35, 24 of the 30 ECO windows of EA1 and 19 of the 22 of EB1 are drawn; nothing checked (runs/E1_eco1.rst, section 6)"
 DS1,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seed 3 on edec_eco1 and seed 5 on edec_revb_eco1, 7 threads each: PASS; with SO9's draw 12 of 30 and 9 of 22 ECO windows checked"
 DS2,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seeds 8, 11, 12, 18, 19 on edec_eco1 and 2, 9, 13, 15, 26 on edec_revb_eco1, 5 or 7 threads, two or three side by side: every run PASS; with SO9 and DS1, 24 of 30 and 19 of 22 ECO windows checked (runs/drc_eco_windows/)"
+DC1,4ed07fb,sign-off --only drc,3,,,,,,0,,"drc alone on EA1 (SO9's build), seeds 3, 8, 11, 12, 18, 19 (those of DS1 and DS2, run again for their clips) and 36 to 44, 4 or 5 threads, three or four side by side: all 15 PASS; with SO9C's draw 425 of 672 windows (93.73% of the signal wire) checked; of the 30 ECO windows still 24 (runs/DC1_drc_seeds.rst)"
+DC1B,4ed07fb,sign-off --only drc,3,,,,,,0,,"drc alone on EB1, seeds 2, 5, 9, 13, 15, 26 and 36 to 44: all 15 PASS; with SO9D's draw 402 of 588 windows (94.63% of the signal wire) checked; of the 22 ECO windows still 19"
