@@ -43,7 +43,8 @@ sign-off runs or the own checks use. Release 1.2 builds the four levels
 from commit 759d540 (run SO8, 196 minutes). The commits after it add the
 router's rule check over the ECO layouts (`make eco-check-drc`, run ED1)
 to the ECO's own checks and to `make signoff`, the pending row of the
-ECO's DRC windows, and the run records and documents; the layouts, the
+ECO's DRC windows, CI's report of free disk space, and the run records
+and documents; the layouts, the
 sign-off configurations and the other checks are as SO8 ran them. On a
 replaced machine, run SO9 repeated `make signoff` with the release bars
 from a clean checkout of commit 9e44578, with the sign-off command's
@@ -100,7 +101,7 @@ signoff/pending as a tool item, with the router's rule check standing in
 | Utilization | A 50%, B 56% | 49.9% at the floorplan, 51.0% placed, 52.1% routed (50.8% and 51.9% without the spares) | 56.2% at the floorplan, 57.6% placed, 58.8% routed (57.4% and 58.6% without the spares) | same placement | same placement | SO8 | 51.9% / 58.5% routed |
 | Revision B's logic and pin order | revision A's | - | frozen check passes | - | frozen check passes (base layers, pins, outline, pin order) | SO8 | pass |
 | Revision B's pins against revision A's | west and east in place, north moved down | - | 259 west and 427 east in place, 153 north moved down 25.92 um | - | pass against EA1 | SO8 | same |
-| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; 24 of the 30 windows that hold ECO wire with six further seeds, the router's rule check over the die 0 markers) | clean (DRC on 118 of 588 windows; 19 of the 22 that hold ECO wire with six further seeds, the router's rule check 0 markers) | SO8, D5, DS1, DS2, ED1 | clean |
+| DRC and LVS | clean | clean (DRC on 135 of 672 windows with 41.5% of the signal wire; 262 windows with 72.7% with seeds 2 and 3) | clean (DRC on 118 of 588 windows with 37.4% of the signal wire; 240 windows with 68.0% with seeds 2 and 3) | clean (DRC on 135 of 672 windows; with fifteen further seeds 425 windows with 93.7% of the signal wire, and 24 of the 30 windows that hold ECO wire; the router's rule check over the die 0 markers) | clean (DRC on 118 of 588 windows; with fifteen further seeds 402 windows with 94.6%, and 19 of the 22 that hold ECO wire; the router's rule check 0 markers) | SO8, D5, DS1, DS2, DC1, DC1B, ED1 | clean |
 | SLVT share of cells | 32% | 2.88% | 6.28% | 2.88% | 6.28% | SO8 | 2.16% / 4.15% |
 | Idle over full-load standard-cell power | 15% | 14.8% | 14.4% | 14.8% | 14.4% | SO8 | 12.8% / 12.7% |
 | Scan chains | every chain shifts | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains, 13,643 flip-flops (96 spare flip-flops outside) | 23 chains | 23 chains | SO8 | 23 chains |
@@ -162,9 +163,9 @@ of the 22 of EB1. Runs of the drc check alone with further seeds, chosen
 from the draws of seeds 1 to 35 (runs DW1 and DW2) so as to reach every
 window that any of them draws, raised that to 24 of 30 and 19 of 22, all
 clean (seeds 3, 8, 11, 12, 18 and 19 on EA1, and 2, 5, 9, 13, 15 and 26
-on EB1, runs DS1 and DS2). Six windows of EA1 and three of EB1, at the
-north-east of the die with little signal wire, are in no draw of those 35
-seeds. Standing in, the router's rule check over the
+on EB1, runs DS1 and DS2, run again in DC1 and DC1B). Six windows of EA1
+and three of EB1, at the north-east of the die with little signal wire,
+are in no draw of seeds 1 to 44 (runs DW2, DC1 and DC1B). Standing in, the router's rule check over the
 whole die of both ECO layouts finds no marker (`make eco-check-drc`, runs
 ED1 and SO9, seen to fail when a spare in use is moved), but its rules are the
 router's, not the deck's, so the ECO's wiring in those nine windows **has not been
@@ -181,10 +182,14 @@ frozen (Carbondale-EDEC Specification, section 4.4). The block is **not
 signed off on this item**. Six mutants survive and are answered with the
 tests tried in [runs/F1_function.rst](runs/F1_function.rst) and
 [runs/F5_frozen_layout.rst](runs/F5_frozen_layout.rst). The DRC check
-draws windows of the die, and on release 1.1's layouts 262 of revision
-A's 672 windows (72.7% of its signal wire) and 240 of revision B's 588
-(68.0%) have been drawn, so the rest of each die has not been checked by
-the deck. The SRAM views are typical only, so the timing
+draws windows of the die. On release 1.2's layouts EA1 and EB1, sixteen
+draws a level (SO9's and fifteen further seeds, runs DC1 and DC1B, all
+clean) have checked 425 of revision A's 672 windows (93.73% of its signal
+wire) and 402 of revision B's 588 (94.63%); the other 247 and 186
+windows, which hold the least signal wire, have not been checked by the
+deck ([runs/DC1_drc_seeds.rst](runs/DC1_drc_seeds.rst)). On release 1.1's
+layouts F7 and RB4, 262 of revision A's windows (72.7%) and 240 of
+revision B's (68.0%) have been drawn (run D5). The SRAM views are typical only, so the timing
 views and every figure at SS and FF rest on estimates at the SRAM pins
 ([doc/integration.rst](doc/integration.rst)).
 
@@ -223,7 +228,11 @@ the same size (SO9). `make
 eco-final` and `make revb-eco-final` build the ECO layouts alone, and
 `make eco-checks` and `make revb-eco-checks` run the own checks on them.
 `make views` writes the hand-off views of both revisions and both ECO
-layouts into build/views. `make help` lists the other targets.
+layouts into build/views. `make help` lists the other targets. `make ci`
+prints the free disk space where build/ lies at its start and end, and
+its build folder takes 2.1 GiB (commit 4ed07fb); a whole `make signoff`
+leaves about 23 GiB there (SO9), and each further drc run with a seed
+1.2 GiB.
 
 The project needs the installed sign-off command `signoff`; only its
 SIGNOFF PASS counts as signed off. The design tools, their versions and
