@@ -4,8 +4,16 @@
 
 ECO_NUMBER   ?= 1
 ECO_NAME      = eco$(ECO_NUMBER)
-ECO_PATCH     = eco/$(ECO_NAME).patch
 ECO_EDITS     = $(CURDIR)/eco/$(ECO_NAME)_edits.txt
+
+# Each ECO starts from the one before it, or from the base for the first,
+# and its sources carry the patches of every ECO up to its own.
+ECO_SEQUENCE    = $(shell seq 1 $(ECO_NUMBER))
+ECO_PATCHES     = $(foreach number,$(ECO_SEQUENCE),eco/eco$(number).patch)
+ECO_SCRIPT_1    = flow/eco_spares.tcl
+ECO_SCRIPT_2    = flow/eco_netlist.tcl
+ECO_SCRIPT      = $(CURDIR)/$(ECO_SCRIPT_$(ECO_NUMBER))
+ECO_PREVIOUS    = $(if $(filter 1,$(ECO_NUMBER)),base,eco$(shell expr $(ECO_NUMBER) - 1))
 ECO_SOURCE    = build/$(ECO_NAME)/src
 ECO_DESIGN    = $(ECO_SOURCE)/design.json
 ECO_SYNTH_DIR = build/$(ECO_NAME)/synth
@@ -22,12 +30,12 @@ ECO_SIGNOFF   = signoff run signoff/edec_$(ECO_NAME).toml
 eco-source: $(ECO_DESIGN)
 
 $(ECO_SOURCE)/inputs.sha: FORCE
-	$(call content_stamp,$(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS),)
+	$(call content_stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS),)
 
 $(ECO_DESIGN): $(ECO_SOURCE)/inputs.sha
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
 	cp -r rtl tb $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 -F0 --no-backup-if-mismatch < $(ECO_PATCH)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py --design design.json --source $(ECO_SOURCE) > $@
 
 eco_list = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join($(1)))')
@@ -52,27 +60,36 @@ $(ECO_SYNTH_DIR)/edec.v: $(ECO_SYNTH_DIR)/inputs.sha
 # ============================================================================
 # ECO layout
 # ============================================================================
-# The ECO is a layout variant beside the base and starts from the base's
-# final database. Only the final report and the GDS merge run after it.
-ECO_RESULTS = $(LAYOUT_BUILD)/results/asap7/edec/$(ECO_NAME)
-ECO_REPORTS = $(LAYOUT_BUILD)/reports/asap7/edec/$(ECO_NAME)
-ECO_DB      = $(ECO_RESULTS)/6_1_fill.odb
-ECO_DEF     = $(ECO_RESULTS)/6_final.def
-ECO_GDS     = $(ECO_RESULTS)/6_final.gds
-ECO_FLOW    = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_NAME)
+# The ECO is a layout variant beside the base and starts from the final
+# database of the variant before it. Only the final report and the GDS
+# merge run after it.
+ECO_RESULTS      = $(LAYOUT_BUILD)/results/asap7/edec/$(ECO_NAME)
+ECO_REPORTS      = $(LAYOUT_BUILD)/reports/asap7/edec/$(ECO_NAME)
+ECO_DB           = $(ECO_RESULTS)/6_1_fill.odb
+ECO_DEF          = $(ECO_RESULTS)/6_final.def
+ECO_GDS          = $(ECO_RESULTS)/6_final.gds
+ECO_FLOW         = $(LAYOUT_FLOW) FLOW_VARIANT=$(ECO_NAME)
+PREVIOUS_RESULTS = $(LAYOUT_BUILD)/results/asap7/edec/$(ECO_PREVIOUS)
+PREVIOUS_DEF     = $(if $(filter 1,$(ECO_NUMBER)),$(FINAL_DEF),$(PREVIOUS_RESULTS)/6_final.def)
+ECO_RECORDS      = $(foreach number,$(ECO_SEQUENCE),$(LAYOUT_BUILD)/reports/asap7/edec/eco$(number)/eco_edits.rpt)
 
 eco-final: $(ECO_GDS) $(ECO_REPORTS)/eco_masks.rpt $(ECO_REPORTS)/eco_paths.rpt
 
-$(LAYOUT_BUILD)/$(ECO_NAME).sha: $(FINAL_DEF) FORCE
-	$(call content_stamp,$(FINAL_DEF) $(ECO_EDITS) $(CURDIR)/flow/eco_spares.tcl,$(NUM_CORES))
+ifneq ($(ECO_NUMBER),1)
+$(PREVIOUS_DEF): FORCE
+	$(MAKE) --no-print-directory eco-final ECO_NUMBER=$(shell expr $(ECO_NUMBER) - 1)
+endif
+
+$(LAYOUT_BUILD)/$(ECO_NAME).sha: $(PREVIOUS_DEF) FORCE
+	$(call content_stamp,$(PREVIOUS_DEF) $(ECO_EDITS) $(ECO_SCRIPT),$(NUM_CORES))
 
 $(ECO_DB): $(LAYOUT_BUILD)/$(ECO_NAME).sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS)
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	cp $(PREVIOUS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PREVIOUS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_DB=../$(ECO_PREVIOUS)/6_final.odb ECO_START_SDC=../$(ECO_PREVIOUS)/6_final.sdc \
 	  ECO_EDITS=$(ECO_EDITS) ECO_NUMBER=$(ECO_NUMBER)
 
 $(ECO_DEF): $(ECO_DB)
@@ -81,9 +98,9 @@ $(ECO_DEF): $(ECO_DB)
 $(ECO_GDS): $(ECO_DEF)
 	$(ECO_FLOW) do-gds
 
-# Masks that the ECO changed, against the base's final DEF
+# Masks that the ECO changed, against the final DEF it started from
 $(ECO_REPORTS)/eco_masks.rpt: $(ECO_DEF)
-	python3 scripts/eco_masks.py --base $(FINAL_DEF) --eco $(ECO_DEF) --lef $(word 1,$(PLATFORM_LEFS)) \
+	python3 scripts/eco_masks.py --base $(PREVIOUS_DEF) --eco $(ECO_DEF) --lef $(word 1,$(PLATFORM_LEFS)) \
 	  --edits $(ECO_REPORTS)/eco_edits.rpt > $@.new
 	mv $@.new $@
 	cat $@
@@ -102,7 +119,7 @@ revb-eco-final: $(REVB_NETLIST)
 # The own checks judge the ECO layout with the patched bench.
 ECO_CHECKS     = skew slvt power fourstate scan spares drc
 ECO_CHECK_VARS = CHECK_RESULTS=$(ECO_RESULTS) CHECK_DIR=$(LAYOUT_BUILD)/checks_$(ECO_NAME) \
-                 CHECK_BENCH=$(ECO_SOURCE)/tb/edec_tb.sv CHECK_SPARES_USED=$(ECO_REPORTS)/eco_edits.rpt
+                 CHECK_BENCH=$(ECO_SOURCE)/tb/edec_tb.sv CHECK_SPARES_USED="$(ECO_RECORDS)"
 
 eco-checks: eco-check-layout-check $(addprefix eco-check-,$(ECO_CHECKS))
 
@@ -148,5 +165,5 @@ eco-picture:
 	rm -f $(ECO_PICTURE)
 	PICTURE_LEFS="$(PLATFORM_LEFS)" PICTURE_DEF=$(ECO_DEF) PICTURE_FILE=$(ECO_PICTURE) \
 	  ECO_EDIT_RECORD=$(ECO_REPORTS)/eco_edits.rpt \
-	  PICTURE_TITLE="ECO 1 in $(call picture_source,$(ECO_DEF))" \
+	  PICTURE_TITLE="ECO $(ECO_NUMBER) in $(call picture_source,$(ECO_DEF))" \
 	  $(picture_tool) $(CURDIR)/flow/eco_picture.tcl

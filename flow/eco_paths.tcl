@@ -12,12 +12,24 @@ foreach corner [sta::corners] {
   read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
 
-# Nets of the edit record: input, value and new next-state net of each edit
+# Nets of the edit record: input, value and new next-state net of each
+# register edit, the output of each spare gate and the nets of moved pins
 set nets {}
 set record [open $::env(ECO_EDIT_RECORD)]
-gets $record
+gets $record header
 while {[gets $record line] > 0} {
-  lappend nets {*}[lrange $line 4 6]
+  if {[lindex $header 0] eq "register"} {
+    lappend nets {*}[lrange $line 4 6]
+  } else {
+    lappend nets [lindex $line 4]
+  }
+}
+while {[gets $record line] >= 0} {
+  if {[regexp {^moved pins: (.+)$} $line -> pins]} {
+    foreach pin $pins {
+      lappend nets [lindex [split $pin =] end]
+    }
+  }
 }
 close $record
 if {[llength $nets] == 0} {

@@ -22,6 +22,8 @@ foreach line [lrange $lines 1 end] {
   }
   if {[string match "rerouted nets:*" $line]} {
     set nets [lrange $line 2 end]
+  } elseif {[string match "moved pins:*" $line]} {
+    continue
   } else {
     lappend spares [lindex $line 1]
   }

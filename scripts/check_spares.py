@@ -365,22 +365,27 @@ def check_outputs(report, design, masters, settings, spares, used):
                    + listed(open_outputs + sorted(unknown)))
 
 
-def read_used(path):
-    """Spare names, the second column of the ECO's edit record up to its first blank line."""
+def read_used(paths):
+    """Spare names, the second column of each ECO's edit record up to its first blank line."""
     names = set()
-    with open(path) as stream:
-        lines = stream.read().splitlines()
-    if not lines or not lines[0].split()[:2] == ["register", "spare"]:
-        raise CheckError(f"{path}: no edit record header")
-    for line in lines[1:]:
-        if not line.strip():
-            break
-        fields = line.split()
-        if len(fields) < 2 or not fields[1].startswith(PREFIX):
-            raise CheckError(f"{path}: line not understood: {line}")
-        names.add(fields[1])
-    if not names:
-        raise CheckError(f"{path}: no spare listed")
+    for path in paths:
+        with open(path) as stream:
+            lines = stream.read().splitlines()
+        if not lines or len(lines[0].split()) < 2 or lines[0].split()[1] != "spare":
+            raise CheckError(f"{path}: no edit record header")
+        listed = set()
+        for line in lines[1:]:
+            if not line.strip():
+                break
+            fields = line.split()
+            if len(fields) < 2 or not fields[1].startswith(PREFIX):
+                raise CheckError(f"{path}: line not understood: {line}")
+            listed.add(fields[1])
+        if not listed:
+            raise CheckError(f"{path}: no spare listed")
+        if listed & names:
+            raise CheckError(f"{path}: spares listed by an earlier record: {' '.join(sorted(listed & names))}")
+        names |= listed
     return names
 
 
@@ -463,10 +468,10 @@ def write_list(path, design, spares):
                          f"{island_of(name) or '-'}\n")
 
 
-def run(def_path, settings_path, lef_paths, list_path=None, used_path=None):
+def run(def_path, settings_path, lef_paths, list_path=None, used_paths=None):
     report = Report()
     try:
-        used = read_used(used_path) if used_path else set()
+        used = read_used(used_paths) if used_paths else set()
         settings = read_settings(settings_path)
         masters = read_lef(lef_paths)
         design = read_def(def_path)
@@ -486,7 +491,7 @@ def run(def_path, settings_path, lef_paths, list_path=None, used_path=None):
 
 # Each bad input is the final design with one fault on the first spare
 # logic cell; the check must fail it on the item named.
-def self_test(def_path, settings_path, lef_paths, folder, used_path=None):
+def self_test(def_path, settings_path, lef_paths, folder, used_paths=None):
     settings = read_settings(settings_path)
     masters = read_lef(lef_paths)
     tie = setting(settings, "SPARE_TIE_CELL")
@@ -494,7 +499,7 @@ def self_test(def_path, settings_path, lef_paths, folder, used_path=None):
     with open(def_path) as stream:
         text = stream.read()
     nets_at = text.find("\nNETS ")
-    used = read_used(used_path) if used_path else set()
+    used = read_used(used_paths) if used_paths else set()
     spare = None
     for match in re.finditer(r"^ +- (spare_\S+) (\S+) .*\n", text, re.MULTILINE):
         master = masters.get(match.group(2))
@@ -545,7 +550,7 @@ def self_test(def_path, settings_path, lef_paths, folder, used_path=None):
     # An item that already fails on the given design must read differently
     # on the bad copy, so that a fault of the design does not hide a miss.
     print(f"--- given design ({def_path})")
-    given = {result[0]: result[2] for result in run(def_path, settings_path, lef_paths, None, used_path).results}
+    given = {result[0]: result[2] for result in run(def_path, settings_path, lef_paths, None, used_paths).results}
     os.makedirs(folder, exist_ok=True)
     caught = 0
     for label, item, bad_text in faults:
@@ -553,7 +558,7 @@ def self_test(def_path, settings_path, lef_paths, folder, used_path=None):
         with open(path, "w") as stream:
             stream.write(bad_text)
         print(f"--- bad input: {label} ({path})")
-        report = run(path, settings_path, lef_paths, None, used_path)
+        report = run(path, settings_path, lef_paths, None, used_paths)
         failed = {result[0]: result[2] for result in report.results if not result[1]}
         hit = item in failed and failed[item] != given.get(item)
         caught += hit
@@ -570,7 +575,8 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a flow setting given on the command line, over the file's")
     parser.add_argument("--list", metavar="FILE", help="spare cells with their places and islands")
-    parser.add_argument("--used", metavar="FILE", help="edit record of an ECO, whose spares are in use")
+    parser.add_argument("--used", metavar="FILE", action="append", default=[],
+                        help="edit record of an ECO, whose spares are in use (one for each ECO)")
     parser.add_argument("--self-test", metavar="FOLDER")
     args = parser.parse_args()
     for item in args.set:

@@ -144,7 +144,7 @@ check-scan: $(CHECK_CELLS)
 # must be in use and all others unused.
 CHECK_SPARES_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPARES      = python3 scripts/check_spares.py --def $(CHECK_SPARES_DEF) --config flow/config.mk \
-                      $(addprefix --lef ,$(CHECK_LEFS)) $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
+                      $(addprefix --lef ,$(CHECK_LEFS)) $(addprefix --used ,$(CHECK_SPARES_USED))
 
 check-spares:
 	scripts/run_check.sh $(CHECK_DIR)/spares/spares.log SPARES $(CHECK_SPARES) \
