@@ -38,13 +38,13 @@ help:
 	@echo "make early         sign-off's early checks on the placed layout"
 	@echo "make final         layout through GDS"
 	@echo "make checks        the project's own checks on the final layout"
-	@echo "make views         hand-off views of both revisions and both ECO layouts into build/views"
+	@echo "make views         hand-off views of both revisions and their ECO layouts into build/views"
 	@echo "make revb-final    revision B through GDS, from revision A's scan netlist"
 	@echo "make revb-checks   the own checks on revision B"
 	@echo "make pin-compare   revision B's pins against revision A's"
-	@echo "make eco-final     ECO 1 layout of revision A (revb-eco-final: revision B)"
+	@echo "make eco-final     ECO 1 layout of revision A (revb-eco-final: revision B; ECO_NUMBER=2: ECO 2)"
 	@echo "make eco-checks    the own checks on the ECO layout (revb-eco-checks: revision B)"
-	@echo "make signoff       all four levels, their sign-off runs and every own check"
+	@echo "make signoff       all six levels, their sign-off runs and every own check"
 
 # ============================================================================
 # Model and cases
@@ -105,10 +105,11 @@ early: $(PLACED_DEF)
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-# All four levels to GDS, the whole sign-off run of each and every own
+# All six levels to GDS, the whole sign-off run of each and every own
 # check, with a summary line for each. The two revisions run side by side,
-# so each sign-off run takes a share of the cores.
-SIGNOFF_ARGS ?= -j 7
+# each with its three sign-off runs side by side, so each run takes a share
+# of the cores.
+SIGNOFF_ARGS ?= -j 3
 
 signoff:
 	scripts/signoff_all.sh $(SIGNOFF_ARGS)
@@ -117,4 +118,4 @@ ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf build/edec build/eco1 build/layout build/layout_revb build/signoff
+	rm -rf build/edec build/eco1 build/eco2 build/layout build/layout_revb build/signoff

@@ -2,12 +2,14 @@
 # views.mk    Hand-off views of both revisions and their ECO layouts
 # ----------------------------------------------------------------------------
 
-VIEWS_LEVELS                 ?= edec edec_revb edec_eco1 edec_revb_eco1
+VIEWS_LEVELS                 ?= edec edec_revb edec_eco1 edec_revb_eco1 edec_eco2 edec_revb_eco2
 VIEWS_ROOT                   ?= build/views
 VIEWS_RESULTS_edec           ?= build/layout/results/asap7/edec/base
 VIEWS_RESULTS_edec_revb      ?= build/layout_revb/results/asap7/edec/base
 VIEWS_RESULTS_edec_eco1      ?= build/layout/results/asap7/edec/eco1
 VIEWS_RESULTS_edec_revb_eco1 ?= build/layout_revb/results/asap7/edec/eco1
+VIEWS_RESULTS_edec_eco2      ?= build/layout/results/asap7/edec/eco2
+VIEWS_RESULTS_edec_revb_eco2 ?= build/layout_revb/results/asap7/edec/eco2
 
 # Corners as view name and kit corner, the slow one first, since it also
 # writes the LEF
@@ -42,7 +44,7 @@ check_view_sdc = VIEW_LIBS="$(call check_libs,SS)" VIEW_NETLIST=$(VIEWS_ROOT)/$(
                    scripts/run_check.sh $(VIEWS_ROOT)/$(1)/logs/sdc_$(2)_$(3).log SDCCHECK \
                      $(5) flow/views_sdc_check.tcl
 
-.PHONY: views views-pins views-pins-eco1 views-pins-selftest pin-table $(addprefix views-,$(VIEWS_LEVELS))
+.PHONY: views views-pins views-pins-eco1 views-pins-eco2 views-pins-selftest pin-table $(addprefix views-,$(VIEWS_LEVELS))
 
 views: $(addprefix views-,$(VIEWS_LEVELS))
 ifeq ($(filter edec edec_revb,$(VIEWS_LEVELS)),edec edec_revb)
@@ -52,6 +54,10 @@ endif
 ifeq ($(filter edec_eco1 edec_revb_eco1,$(VIEWS_LEVELS)),edec_eco1 edec_revb_eco1)
 views: views-pins-eco1
 views-pins-eco1: views-edec_eco1 views-edec_revb_eco1
+endif
+ifeq ($(filter edec_eco2 edec_revb_eco2,$(VIEWS_LEVELS)),edec_eco2 edec_revb_eco2)
+views: views-pins-eco2
+views-pins-eco2: views-edec_eco2 views-edec_revb_eco2
 endif
 
 # ============================================================================
@@ -103,6 +109,11 @@ views-pins-eco1:
 	scripts/run_check.sh $(VIEWS_ROOT)/pins_eco1.log PINS python3 scripts/compare_lef_pins.py \
 	  --reference $(VIEWS_ROOT)/edec_eco1/edec.lef --revised $(VIEWS_ROOT)/edec_revb_eco1/edec.lef \
 	  --def $(call view_input,edec_revb_eco1,def)
+
+views-pins-eco2:
+	scripts/run_check.sh $(VIEWS_ROOT)/pins_eco2.log PINS python3 scripts/compare_lef_pins.py \
+	  --reference $(VIEWS_ROOT)/edec_eco2/edec.lef --revised $(VIEWS_ROOT)/edec_revb_eco2/edec.lef \
+	  --def $(call view_input,edec_revb_eco2,def)
 
 # Copies of revision A's LEF with a moved pin or a narrowed outline must
 # fail the comparison, and the unchanged copy must pass it.

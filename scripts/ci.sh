@@ -38,8 +38,9 @@ step "case files"         make cases-check
 # Bench, coverage and mutants on the RTL
 step "sign-off function"  make bench-signoff
 
-# ECO 1: the patched RTL and bench
+# ECOs: the patched RTL and bench
 step "ECO 1 bench"        make eco-bench-signoff
+step "ECO 2 bench"        make eco-bench-signoff ECO_NUMBER=2
 
 # Synthesis through global placement
 step "synthesis"          make synth

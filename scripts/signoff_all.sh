@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# signoff_all.sh    All four levels to GDS, sign-off and own checks
+# signoff_all.sh    Every level to GDS, sign-off and own checks
 # ----------------------------------------------------------------------------
 # Usage: scripts/signoff_all.sh [SIGNOFF_ARGS...]
 #
-# Synthesis, revision A's placement and scan netlist and the ECO's patched
+# Synthesis, revision A's placement and scan netlist and the ECOs' patched
 # sources are built first. The two revisions then run side by side, each as
-# one chain: base layout, ECO layout, then the base level's sign-off beside
-# its own checks, then the ECO level's sign-off beside the ECO's own checks.
-# Revision B's pins are compared with revision A's once both chains have
-# ended. Every step runs even
-# when an earlier one fails, except those that need a layout that did not
-# build. An own check that fails while it stands in signoff/pending is OPEN
-# and does not fail the run. Each step's log is in build/signoff_all/, and
-# the summary ends the output, one line per level and step.
+# one chain: base layout, ECO 1 layout and ECO 2 layout, then the sign-off
+# runs of the chain's levels side by side, beside the own checks of each
+# level in turn. Revision B's pins are compared with revision A's once both
+# chains have ended. Every step runs even when an earlier one fails, except
+# those that need a layout that did not build. An own check that fails while
+# it stands in signoff/pending is OPEN and does not fail the run. Each
+# step's log is in build/signoff_all/, and the summary ends the output, one
+# line per level and step.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -63,77 +63,83 @@ SHARED=$LOG_DIR/summary_shared.txt
 step "$SHARED" edec synthesis make synth
 step "$SHARED" edec placement make place "$SCAN_NETLIST"
 step "$SHARED" edec_eco1 patched-rtl make eco-source eco-synth
+step "$SHARED" edec_eco2 patched-rtl make eco-source eco-synth ECO_NUMBER=2
 step "$SHARED" edec check-throughput make check-throughput
 
 # ============================================================================
-# Revision A: edec and edec_eco1
+# One revision's chain
 # ============================================================================
-chain_a() {
-  local summary=$LOG_DIR/summary_a.txt
-  if step "$summary" edec layout make final final-picture; then
-    step "$summary" edec_eco1 layout make eco-final
-    local eco_layout=$?
-    step "$summary" edec signoff signoff run signoff/edec.toml "$@" &
-    local base_signoff=$!
-    for check in layout-check check-skew check-slvt check-power check-fourstate check-scan check-spares; do
-      step "$summary" edec "$check" make "$check"
-    done
-    wait $base_signoff
-    if [ $eco_layout -eq 0 ]; then
-      step "$summary" edec_eco1 signoff signoff run signoff/edec_eco1.toml "$@" &
-      local eco_signoff=$!
-      for check in layout-check skew slvt power fourstate scan spares drc; do
-        step "$summary" edec_eco1 "check-$check" make "eco-check-$check"
-      done
-      wait $eco_signoff
+# $1 revision (a or b), rest the sign-off arguments. The own checks of
+# each level run after the layouts, beside all the chain's sign-off runs.
+chain() {
+  local revision=$1
+  shift
+  local summary=$LOG_DIR/summary_$revision.txt
+  local level make_prefix make_args=() layout_targets
+  if [ "$revision" = a ]; then
+    level=edec
+    make_prefix=
+    layout_targets=(final final-picture)
+  else
+    level=edec_revb
+    make_prefix=revb-
+    make_args=("${REVB_MAKE_ARGS[@]}")
+    layout_targets=(revb-final)
+  fi
+
+  local built=(base)
+  if ! step "$summary" "$level" layout make "${make_args[@]}" "${layout_targets[@]}"; then
+    skip "$summary" "$level" signoff "no layout"
+    skip "$summary" "${level}_eco1" signoff "no layout"
+    skip "$summary" "${level}_eco2" signoff "no layout"
+    return
+  fi
+  if step "$summary" "${level}_eco1" layout make "${make_args[@]}" "${make_prefix}eco-final"; then
+    built+=(eco1)
+    if step "$summary" "${level}_eco2" layout make "${make_args[@]}" "${make_prefix}eco-final" ECO_NUMBER=2; then
+      built+=(eco2)
     else
-      skip "$summary" edec_eco1 signoff "no ECO layout"
+      skip "$summary" "${level}_eco2" signoff "no ECO 2 layout"
     fi
   else
-    skip "$summary" edec signoff "no layout"
-    skip "$summary" edec_eco1 signoff "no layout"
+    skip "$summary" "${level}_eco1" signoff "no ECO 1 layout"
+    skip "$summary" "${level}_eco2" signoff "no ECO 1 layout"
   fi
-}
 
-# ============================================================================
-# Revision B: edec_revb and edec_revb_eco1
-# ============================================================================
-chain_b() {
-  local summary=$LOG_DIR/summary_b.txt
-  if step "$summary" edec_revb layout make "${REVB_MAKE_ARGS[@]}" revb-final; then
-    step "$summary" edec_revb_eco1 layout make "${REVB_MAKE_ARGS[@]}" revb-eco-final
-    local eco_layout=$?
-    step "$summary" edec_revb signoff signoff run signoff/edec_revb.toml "$@" &
-    local base_signoff=$!
-    step "$summary" edec_revb layout-check make revb-layout-check
-    for check in skew slvt power fourstate scan spares; do
-      step "$summary" edec_revb "check-$check" make "revb-check-$check"
-    done
-    wait $base_signoff
-    if [ $eco_layout -eq 0 ]; then
-      step "$summary" edec_revb_eco1 signoff signoff run signoff/edec_revb_eco1.toml "$@" &
-      local eco_signoff=$!
-      for check in layout-check skew slvt power fourstate scan spares drc; do
-        step "$summary" edec_revb_eco1 "check-$check" make "revb-eco-check-$check"
-      done
-      wait $eco_signoff
-    else
-      skip "$summary" edec_revb_eco1 signoff "no ECO layout"
-    fi
+  local runs=() stage name
+  for stage in "${built[@]}"; do
+    name=$level$([ "$stage" = base ] || echo "_$stage")
+    step "$summary" "$name" signoff signoff run "signoff/$name.toml" "$@" &
+    runs+=($!)
+  done
+
+  if [ "$revision" = a ]; then
+    step "$summary" "$level" layout-check make layout-check
   else
-    skip "$summary" edec_revb signoff "no layout"
-    skip "$summary" edec_revb_eco1 signoff "no layout"
+    step "$summary" "$level" layout-check make revb-layout-check
   fi
+  for check in skew slvt power fourstate scan spares; do
+    step "$summary" "$level" "check-$check" make "${make_prefix}check-$check"
+  done
+  for stage in "${built[@]:1}"; do
+    local number=${stage#eco}
+    for check in layout-check skew slvt power fourstate scan spares drc; do
+      step "$summary" "${level}_$stage" "check-$check" make "${make_args[@]}" \
+        "${make_prefix}eco-check-$check" ECO_NUMBER="$number"
+    done
+  done
+  wait "${runs[@]}"
 }
 
-chain_a "$@" &
-chain_b "$@" &
+chain a "$@" &
+chain b "$@" &
 wait
 
 # Revision B's pins against revision A's, base and ECO layouts, once both
 # chains have ended
 step "$LOG_DIR/summary_b.txt" edec_revb pin-compare make pin-compare
 step "$LOG_DIR/summary_b.txt" edec_revb_eco1 pin-compare make pin-compare PIN_STAGE=eco1
+step "$LOG_DIR/summary_b.txt" edec_revb_eco2 pin-compare make pin-compare PIN_STAGE=eco2
 
 cat "$SHARED" "$LOG_DIR/summary_a.txt" "$LOG_DIR/summary_b.txt" > "$LOG_DIR/summary.txt"
 echo
