@@ -33,11 +33,19 @@ ring_clk      in   1      Ring clock, 4.0 ns, asynchronous to core_clk
 ring_rst_n    in   1      Ring reset, active low, asserted asynchronously
 ============  ===  =====  ====================================================
 
+``core_rst_n`` must stay low for at least three periods of ``ring_clk``
+(12 ns), and of any slower clock that receives ``lane_done`` (section 7.1),
+so that the ring node and every receiver of the flags see the reset.
+
 2.2 Input stream
 ----------------
 
 The input stream is an AXI4-Stream slave on ``core_clk``. ``s_axis_tready``
-is a register output, gated low while the core reset is asserted.
+is a register output, gated low while the core reset is asserted. Within a
+packet it can be low while the packet waits for its lane to be chosen
+(section 7) and in the second and third cycles after that, while the
+descriptor is checked. Table beats are then taken at full rate and payload
+beats at half rate.
 
 ==============  ===  =====  ==================================================
 Port            Dir  Width  Description
@@ -130,7 +138,8 @@ Bits      Field          Description
 
 Streams that the mode does not use have size 0. The literal section is
 ``size0 + size1 + size2 + size3`` bytes from payload byte 0, stream 0 first.
-The sequence bitstream follows it directly.
+The sequence bitstream follows it directly and is not read when
+``seq_count`` is 0.
 
 3.3 Table beats
 ---------------
@@ -153,6 +162,12 @@ Huffman entry ``h`` (0 to ``2^huf_log - 1``) is in word ``h[10:3]``, slot
 table in word ``64 + j[8:3]`` and of the OF table in word ``128 + j[7:3]``,
 slot ``j[2:0]``. An RLE or predefined FSE mode is sent as a built table, so
 a table log of 0 is a table of one entry whose bit count is 0.
+
+The table bank is not cleared between pages. A page must therefore send
+every table word that its decoding reads (the Huffman words up to entry
+``2^huf_log - 1`` and the words of the FSE tables in use), and every FSE
+state (baseline plus bits read) must be below ``2^log`` of its table.
+Otherwise the page's output is undefined.
 
 3.4 Payload beats
 -----------------
@@ -250,15 +265,23 @@ LL code <= 31, ML code <= 47, OF code <= 12
 =================
 
 A packet goes to the lowest-numbered lane that is enabled and free, and the
-lane number joins the order of pages. A lane is free once it has ended
-decoding its page. It holds up to two decoded pages whose output waits to
-be read out. It starts decoding its next page at once if it holds none,
+lane number joins the order of pages. The lane is chosen in the cycle after
+the descriptor is accepted or, behind another packet, once that packet has
+been passed to its lane (five cycles after the previous choice for packets
+of a descriptor alone, two to three after a last payload beat), and only in
+a cycle in which the order holds fewer than nine pages. A lane is free
+once it has ended decoding its page, which counts for a choice in the cycle
+at whose end its flag changes. A lane holds up to two decoded pages whose
+output waits to be read out. It starts decoding its next page at once if it holds none,
 while it holds one if the two pages need at most 256 output words together
 (``ceil(L / 32) + ceil(N / 6)`` each), and otherwise once the older page
-has been read out. With no enabled lane free, ``s_axis_tready``
-stays low between packets. A lane enable that changes while a packet is
-being loaded applies from the next packet. A disabled lane still finishes
-and returns the page it holds.
+has been read out of the lane's output buffer, after which up to four
+literal beats and eight record beats may still wait at the output. From the
+cycle after the first cycle in which no enabled lane is free,
+``s_axis_tready`` stays low between packets, and a descriptor accepted in
+that first cycle waits in the input registers for a lane. A lane enable
+that changes while a packet is being loaded applies from the next packet.
+A disabled lane still finishes and returns the page it holds.
 
 The decoding of a page of ``L`` literals and ``N`` sequences with four
 Huffman streams takes ``max(L + 3N, 4N)`` cycles plus a fixed overhead of
@@ -297,10 +320,12 @@ disabled, and with them disabled the input stream waits for lane 2 to be
 free, so the bench's shortest there is 10 cycles. A receiver on the 4.0 ns
 ``ring_clk`` with two synchronizing flip-flops needs each level to last
 more than one ring period plus its sampling window, about 4.1 ns, so the
-flags leave 3.7 ns of margin.
+flags leave 3.7 ns of margin. A receiver on a slower clock needs each level
+to last more than one of its periods plus the same window, so its period
+must be at most 7.6 ns, which leaves 0.1 ns of margin.
 
-A receiver on another clock takes the flag through two synchronizing
-flip-flops and one further stage, and a reference register that follows
+Such a receiver takes the flag through two synchronizing flip-flops and
+one further stage, and a reference register that follows
 the last stage in every cycle. A change between the last stage and the
 reference is a page end, unless the receiver's own two-flop copy of
 ``core_rst_n`` shows the core in reset. The third stage makes the change
@@ -363,7 +388,10 @@ Address         Name         Access  Description
 ==============  ===========  ======  ==========================================
 
 Counter ``i`` is 0 pages ended, 1 literals, 2 sequences, 3 pages in error
-and 4 cycles in which the lane holds a page. Counters are 32 bits and wrap.
+and 4 cycles in which the lane holds a page, from the arrival of the page's
+descriptor at the lane until the page has been read out of the lane's
+output buffer, counted once a cycle however many pages the lane holds.
+Counters are 32 bits and wrap.
 A page adds to the literal and sequence counters when it ends without
 error. Other addresses read as zero.
 
@@ -372,12 +400,13 @@ error. Other addresses read as zero.
 
 A snapshot command starts a handshake that copies every counter and flag
 into the held copy, and replies at once. A write to ERROR_FLAGS starts the
-same handshake, which clears the flags written as ones and also makes a
-copy (a write of zero is a snapshot). While a handshake is busy, a further
-snapshot or clear is dropped and its reply has ``not_ready`` set. For four
-ring cycles after a ring reset is released the handshake reads as busy, so
-that an acknowledge of a handshake dropped by the reset cannot complete a
-new one.
+same handshake, which clears the flags written as ones and makes a copy that
+holds the flags after the clear (a write of zero is a snapshot). While a
+handshake is busy, a further snapshot or clear is dropped and its reply has
+``not_ready`` set. For the first four ring cycles in which the node takes
+words after a ring reset (the third to sixth ``ring_clk`` edges after
+``ring_rst_n`` rises) the handshake reads as busy, so that an acknowledge of
+a handshake dropped by the reset cannot complete a new one.
 
 A read of a held register has ``not_ready`` set, and ``data`` at zero, from
 the snapshot command until the copy is made, and while the core is in
@@ -385,9 +414,9 @@ reset. The core reset reaches the ring side through a two-flop
 synchroniser, so ``not_ready`` and STATUS bit 2 are set from the third ring
 cycle after ``core_rst_n`` asserts. The held copy has no reset, so a read in
 the cycles before that returns the last copy. Before the first snapshot,
-and after a core or a ring reset, STATUS bit 0 is 0 and held registers read
-as zero with ``not_ready`` clear. The ring node never waits on
-``core_clk``.
+after a ring reset, and after a core reset that no snapshot meets
+(section 9), STATUS bit 0 is 0 and held registers read as zero with
+``not_ready`` clear. The ring node never waits on ``core_clk``.
 
 9 Meeting Requests
 ==================
@@ -406,7 +435,10 @@ Literal and record writes to the        Records are written from word 255
 output buffer                           down and literals from word 0 up, so
                                         they never share a word
 Two lanes done in one cycle             Output order is the packet order
-Snapshot during core reset              Handshake completes after reset ends
+Snapshot pending or started during a    The handshake completes after the
+core reset                              reset ends. STATUS bit 0 is then 0, or
+                                        1 with a copy of the cleared values,
+                                        so held registers read as zero
 ======================================  =======================================
 
 10 Resets
@@ -414,7 +446,8 @@ Snapshot during core reset              Handshake completes after reset ends
 
 A core reset alone discards the pages in flight, returns every lane to
 idle, empties the order and the output streams, and clears counters and
-flags. The ring node keeps its registers. ``s_axis_tready``,
+flags, once ``core_rst_n`` has been low for the time of section 2.1. The
+ring node keeps its registers. ``s_axis_tready``,
 ``m_lit_tvalid`` and ``m_seq_tvalid`` go low while the reset is asserted,
 so no transfer completes in the cycle after the reset asserts. As in
 AXI4-Stream, the parser and the executor reset their stream interfaces

@@ -127,13 +127,13 @@ wr_data     256    Beat data
 wr_error    1      With kind 3, the packet broke a descriptor or framing rule
 ==========  =====  ============================================================
 
-Each packet sends one descriptor beat first and one end-of-packet beat
-last, also when it is in error. A table beat writes one table-bank word, so
-table beats are accepted at full rate. A payload beat ``p`` writes
-input-buffer words ``2p`` and ``2p + 1`` in two consecutive cycles, so
-payload beats are accepted at most every other cycle. The remaining beats
-of a packet in error are dropped up to ``tlast``, and the lane ends that
-page in error without decoding.
+Each packet sends one descriptor beat first and one end-of-packet beat last,
+also when it is in error. A table beat writes one table-bank word, so table
+beats are accepted at full rate after the descriptor's two-cycle check. A
+payload beat ``p`` writes input-buffer words ``2p`` and ``2p + 1`` in two
+consecutive cycles, so payload beats are accepted at most every other cycle.
+The remaining beats of a packet in error are dropped up to ``tlast``, and
+the lane ends that page in error without decoding.
 
 3.3 Lane
 --------

@@ -27,9 +27,9 @@ REVB_M8_PITCH    = 12.5
 
 # The netlist brings revision A's spare islands, whose ties stay as revision
 # A's floorplan left them. The spare cell stage places the same islands on a
-# grid of its own. Its rows stand 8 cell rows apart, the pitch at which the
-# shorter die holds exactly revision A's 96 islands, and the columns are
-# revision A's, since the lanes stand where they did.
+# grid of its own. Its rows stand 17.28 um (64 cell rows) apart, the pitch
+# at which the shorter die holds exactly revision A's 96 islands, and the
+# columns are revision A's, since the lanes stand where they did.
 REVB_SPARES      = SPARE_SOURCE=netlist SPARE_PITCH_Y=17.28 SPARE_OFFSET_Y=15.12 \
                    SKIP_REPAIR_TIE_FANOUT=1
 
