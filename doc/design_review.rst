@@ -337,3 +337,61 @@ simulation. The findings are listed below.
        other input is the reset term.
      - Equivalence of each ECO netlist with the patched RTL, and the reset
        runs on the ECO netlists (gate-level simulation in sign-off).
+
+3 Held Reads and Four-Stream Page Length
+========================================
+
+Release 1.3 mends two faults that break the Carbondale-EDEC Interface
+Description with legal input (Carbondale-EDEC Specification, section 15).
+Before the patch was written, the ring node's read path was read for every
+state in which a held read can reply, and the distributor's descriptor
+checks were compared rule by rule with the first table of the Interface
+Description, section 6, and with the reference model's rule list. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A held read in the ring cycle after the synchronised acknowledge
+       arrives replies with ``not_ready`` clear and ``data`` at zero,
+       because the copy-pending term ends there and the copy is marked
+       valid one edge later. Software that retries on ``not_ready`` takes
+       the zero as a counter value or as no error.
+     - High
+     - The copy-pending term is the request alone, which falls at the edge
+       that marks the copy valid.
+     - Run ``ring`` of the patched bench: a held read or STATUS at each
+       ring edge after a snapshot and after clears of zero, of one flag and
+       of all flags, at 16 placed phases of the two clocks.
+   * - H2
+     - The other states with no copy valid and ``not_ready`` clear are
+       before the first snapshot, after a ring reset and after a core
+       reset, and a held read then returns zero.
+     - None
+     - The Interface Description, sections 8.3 and 9, states each case.
+     - Runs ``ring``, ``core_reset`` and ``ring_reset``.
+   * - H3
+     - A four-stream page with fewer than 6 literals passes the descriptor
+       checks. Stream 3 then decodes ``L - 3S`` literals, negative for
+       ``L`` of 1, 2 and 5, and writes past the page's place in the output
+       buffer over a page that the lane holds, or the page leaves as valid.
+     - High
+     - The rule ``lit_mode == 3`` and ``lit_count < 6`` joins the
+       descriptor checks.
+     - Runs ``malformed`` (pages of ``L`` = 0 to 5 alone, small and full
+       streams) and ``overlap`` (the same behind a held page of the lane).
+   * - H4
+     - Every other descriptor and framing rule of the Interface
+       Description, section 6, has its term in the checks or in the
+       sequencer's ``tlast`` tests.
+     - None
+     - None.
+     - The existing ``malformed`` suite. The rules were compared by reading
+       and not probed again by new simulation.

@@ -980,8 +980,9 @@ simulation must show that no control output is unknown after reset.
 13.1 Levels
 -----------
 
-The design is signed off at four levels, listed below. The ECO levels
-are those of release 1.2 (section 14).
+The design is signed off at six levels, listed below. The levels of ECO 1
+are those of release 1.2 (section 14), and those of ECO 2 are release
+1.3's (section 15).
 
 ==============  ========  ==============================================================
 Level           Revision  Start
@@ -994,6 +995,11 @@ edec_eco1       A         Revision A's final database, changed in metal by ECO 1
                           outline
 edec_revb_eco1  B         Revision B's final database, changed in metal by ECO 1, with
                           a ``[frozen]`` table that also keeps the pin order
+edec_eco2       A         The final database of ``edec_eco1``, changed in metal by
+                          ECO 2, with a ``[frozen]`` table that keeps the base layers,
+                          pins and outline
+edec_revb_eco2  B         The final database of ``edec_revb_eco1``, changed in metal by
+                          ECO 2, with a ``[frozen]`` table that also keeps the pin order
 ==============  ========  ==============================================================
 
 Each level is signed off when one full run from a clean checkout gives
@@ -1002,9 +1008,10 @@ are in ``signoff/edec.limits.toml`` and those of revision B in
 ``signoff/edec_revb.limits.toml``. Both hold the outline of RTL freeze as
 goals: revision A's die at most 65,000 um2 and 1.15 to 1.25 times as wide
 as it is tall, and revision B's die at most 57,950 um2. The ECO levels have
-limits equal to their base's. ``make signoff`` builds all four levels, runs
+limits equal to their base's. ``make signoff`` builds all six levels, runs
 the sign-off command and every own check on each, and ends with a summary
-line for each. The two revisions run side by side (section 14.4).
+line for each. The two revisions run side by side, and so do the three
+sign-off runs of each revision (section 15.4).
 
 13.2 Limits checked by the sign-off command
 -------------------------------------------
@@ -1155,3 +1162,86 @@ draws a fifth of the die's windows and most windows of the ECO's wire are
 in no draw, so the router's rule check over each ECO layout's whole die
 stands in for them (``make eco-check-drc``), and the item stands open in
 ``signoff/pending``.
+
+15 ECO 2: Held Reads and Four-Stream Page Length
+================================================
+
+15.1 Change
+-----------
+
+Release 1.3 mends two faults at the ports of release 1.2. A read of a held
+register in the ring cycle after the synchronised acknowledge arrives
+replied with ``not_ready`` clear and ``data`` at zero, because the
+copy-pending term ended at that edge while the copy was marked valid one
+edge later. The term is now the request alone, which falls at the edge
+that marks the copy valid (Carbondale-EDEC Interface Description, section
+8.3). A four-stream Huffman page with fewer than 6 literals was decoded,
+and its stream 3 could write beyond the page's place in the output buffer,
+because the descriptor checks lacked that rule. The rule is now one of
+them (Interface Description, section 6). Release 1.2's base layers are
+frozen in both revisions, so the change is made in metal alone.
+
+15.2 Method
+-----------
+
+The change follows section 14.2, on release 1.2's final databases:
+
+1. ``eco/eco2.patch`` holds the RTL and bench change. Make applies
+   ``eco/eco1.patch`` and then it to a copy under ``build/eco2/src`` and
+   synthesizes the result as the reference of the equivalence check.
+2. ``eco/eco2_edits.txt`` lists the edits as a small netlist. A gate line
+   names a spare kind and the source of each input, either the net on an
+   existing pin or the output of an earlier gate, and a connect line moves
+   an existing input pin to a source's net. ``flow/eco_netlist.tcl`` reads
+   every source before the first edit, takes for each gate the unused spare
+   of its kind nearest the mean of its sources and loads, and connects it.
+3. The wires of the touched nets alone are removed and routed again, and
+   the flow's final report and GDS merge write the variant ``eco2``.
+
+The four-stream rule takes the literal count from the first write-bus
+stage, whose flip-flops give the inverted bits, and the AND4 of bits 8 to
+11 that the rule ``lit_count <= 4,096`` already has. Nine gates form
+``(lit_mode != 3) | (lit_count >= 6)`` and AND it into the third input of
+the AO32 that joins the rules a page meets, ahead of the rule register.
+The held read needs no spare: the AO32 that forms ``not_ready`` takes the
+request on the input that held the inverted acknowledge, which is one pin
+moved.
+
+15.3 Spares and nets
+--------------------
+
+The spares that ECO 2 uses are listed below, with the distance from each
+spare's centre to the mean of its sources and loads (runs EA2 and EB2).
+
+==================  =======  ========================  ========================
+Gate                Kind     Revision A                Revision B
+==================  =======  ========================  ========================
+low_bits_6_up       OAI21    spare_18_oai21_0, 19.4    spare_12_oai21_0, 16.2
+bits_5_4_set        NAND2    spare_18_nand2_0, 13.1    spare_18_nand2_0, 15.1
+bits_7_6_set        NAND2    spare_18_nand2_1, 23.8    spare_12_nand2_0, 14.8
+bits_12_8_set       NAND2    spare_12_nand2_0, 29.2    spare_12_nand2_1, 20.9
+not_four_streams    NAND2    spare_12_nand2_1, 22.9    spare_18_nand2_1, 24.6
+bits_5_0_below_6    NOR2     spare_18_nor2_0, 1.7      spare_18_nor2_0, 10.0
+bits_12_6_clear     NOR2     spare_12_nor2_0, 11.3     spare_12_nor2_0, 0.5
+count_6_up          NAND2    spare_06_nand2_1, 32.7    spare_06_nand2_1, 26.2
+rules_met           AO22     spare_18_ao22_0, 13.0     spare_18_ao22_0, 6.9
+==================  =======  ========================  ========================
+
+The distances are in um. The edits reroute 27 nets in revision A and 28 in
+revision B: the twelve existing sources of the gates, their nine outputs,
+the tie nets that the spares leave (four and five), and the old and new
+nets of the moved pin. ``scripts/eco_masks.py`` finds no other net changed,
+and 13 masks touched in each revision (M1 to M7, V1 to V6).
+
+15.4 Sign-off
+-------------
+
+The levels ``edec_eco2`` and ``edec_revb_eco2`` have limits equal to their
+bases', the sources of ``build/eco2/src``, and a ``[frozen]`` table that
+starts at the final DEF of ECO 1. Their goals are no cell added, removed,
+moved or resized, and at most 27 and 28 nets rerouted. The spare cell check
+requires exactly the spares of both ECOs' edit records in use, and the
+router's rule check over the die stands in for the DRC windows of the ECO's
+wire that the sign-off command's draw leaves out, as in section 14.4.
+``make signoff`` runs each revision's three sign-off runs side by side once
+its three layouts are built, beside the own checks of each level in turn.
