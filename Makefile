@@ -44,7 +44,7 @@ help:
 	@echo "make pin-compare   revision B's pins against revision A's"
 	@echo "make eco-final     ECO 1 layout of revision A (revb-eco-final: revision B; ECO_NUMBER=2: ECO 2)"
 	@echo "make eco-checks    the own checks on the ECO layout (revb-eco-checks: revision B)"
-	@echo "make signoff       all six levels, their sign-off runs and every own check"
+	@echo "make signoff       all six layouts; sign-off runs and own checks of the ECO 2 levels"
 
 # ============================================================================
 # Model and cases
@@ -105,14 +105,15 @@ early: $(PLACED_DEF)
 bench-signoff:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-# All six levels to GDS, the whole sign-off run of each and every own
-# check, with a summary line for each. The two revisions run side by side,
-# each with its three sign-off runs side by side, so each run takes a share
-# of the cores.
-SIGNOFF_ARGS ?= -j 3
+# All six levels to GDS, and the whole sign-off run and every own check of
+# the current release's levels (ECO 2), with a summary line for each; with
+# SIGNOFF_STAGES="base eco1 eco2" of all six. The two revisions run side by
+# side, so each run takes a share of the cores.
+SIGNOFF_ARGS   ?= -j 7
+SIGNOFF_STAGES ?= eco2
 
 signoff:
-	scripts/signoff_all.sh $(SIGNOFF_ARGS)
+	SIGNOFF_STAGES="$(SIGNOFF_STAGES)" scripts/signoff_all.sh $(SIGNOFF_ARGS)
 
 ci:
 	scripts/ci.sh

@@ -1008,10 +1008,12 @@ are in ``signoff/edec.limits.toml`` and those of revision B in
 ``signoff/edec_revb.limits.toml``. Both hold the outline of RTL freeze as
 goals: revision A's die at most 65,000 um2 and 1.15 to 1.25 times as wide
 as it is tall, and revision B's die at most 57,950 um2. The ECO levels have
-limits equal to their base's. ``make signoff`` builds all six levels, runs
-the sign-off command and every own check on each, and ends with a summary
-line for each. The two revisions run side by side, and so do the three
-sign-off runs of each revision (section 15.4).
+limits equal to their base's. ``make signoff`` builds all six levels to
+GDS, runs the sign-off command and every own check on the current
+release's levels (``edec_eco2`` and ``edec_revb_eco2``), and ends with a
+summary line for each. ``SIGNOFF_STAGES="base eco1 eco2"`` runs them on all
+six, the three of each revision side by side. The two revisions run side by
+side (section 15.4).
 
 13.2 Limits checked by the sign-off command
 -------------------------------------------
@@ -1243,5 +1245,6 @@ moved or resized, and at most 27 and 28 nets rerouted. The spare cell check
 requires exactly the spares of both ECOs' edit records in use, and the
 router's rule check over the die stands in for the DRC windows of the ECO's
 wire that the sign-off command's draw leaves out, as in section 14.4.
-``make signoff`` runs each revision's three sign-off runs side by side once
-its three layouts are built, beside the own checks of each level in turn.
+``make signoff`` builds each revision's three layouts in turn and then runs
+the sign-off command on the chosen levels side by side, beside the own
+checks of each chosen level in turn.

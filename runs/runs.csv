@@ -89,3 +89,12 @@ DS1,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seed 3 on edec_eco1 and se
 DS2,9e44578,sign-off --only drc,3,,,,,,0,,"drc alone, seeds 8, 11, 12, 18, 19 on edec_eco1 and 2, 9, 13, 15, 26 on edec_revb_eco1, 5 or 7 threads, two or three side by side: every run PASS; with SO9 and DS1, 24 of 30 and 19 of 22 ECO windows checked (runs/drc_eco_windows/)"
 DC1,4ed07fb,sign-off --only drc,3,,,,,,0,,"drc alone on EA1 (SO9's build), seeds 3, 8, 11, 12, 18, 19 (those of DS1 and DS2, run again for their clips) and 36 to 44, 4 or 5 threads, three or four side by side: all 15 PASS; with SO9C's draw 425 of 672 windows (93.73% of the signal wire) checked; of the 30 ECO windows still 24 (runs/DC1_drc_seeds.rst)"
 DC1B,4ed07fb,sign-off --only drc,3,,,,,,0,,"drc alone on EB1, seeds 2, 5, 9, 13, 15, 26 and 36 to 44: all 15 PASS; with SO9D's draw 402 of 588 windows (94.63% of the signal wire) checked; of the 22 ECO windows still 19"
+RB10,ac1ba64,layout,3,78206,,,,,,,"base and ECO 1 layouts of both revisions rebuilt on a replaced machine with an empty build folder: EA1 and EB1 final DEFs byte for byte SO9's"
+EA2,ca20b72,eco,3,78206,42.8,0,2.0,,0,62734.1,"ECO 2 on EA1: nine spare gates (islands 18, 12, 06) and one pin moved; 27 nets rerouted, 13 masks (M1 to M7, V1 to V6); cells, pins and supply nets equal to EA1; router markers 0 (runs/E2_eco2.rst)"
+EB2,ca20b72,eco,3,80041,52.2,0,9.2,,0,55632.1,"ECO 2 on EB1: nine spare gates (islands 12, 18, 06) and one pin moved; 28 nets rerouted, 13 masks (M1 to M7, V1 to V6)"
+B10,ddf3d42,bench,3,,,,,,,,"patched bench of ECO 2: all 12 runs pass on the patched RTL; ring fails on release 1.2's RTL (held read 0 with not_ready clear at ring edge +3), malformed and overlap fail (four-stream page of L 0 sent as valid, held page overwritten); sign-off bench check 16 of 16 in 938 s"
+W4,ca20b72,sign-off --only equiv frozen goals,3,,,,,,,,"edec_eco2 on EA2 and edec_revb_eco2 on EB2: equiv against the patched RTL's netlist (120 s) and frozen against ECO 1's final DEFs pass; cells added, removed, moved, resized 0; nets rerouted 27 and 28"
+W5,ca20b72,sign-off --only slack electrical clocks,3,,42.8,0,2.0,,,,"EA2: setup +42.8 ps at SS, hold +2.03 ps at FF (EA1 +2.07); EB2: +52.2 and +9.2 ps; skew 31.7 and 29.8 ps; all pass"
+EC2,ca20b72,own checks,3,,,,,,0,,"make eco-check-* ECO_NUMBER=2 on EA2 and EB2: floorplan, skew, SLVT, four states, scan, spares (12 in use as both edit records list) and the router's rule check (0 markers) pass; spare self-test 4 of 4 on EA2"
+DR2,b1374a2,sign-off --only drc,3,,,,,,0,,"default draw on EA2 (DR2B: EB2): both PASS, 135 of 672 and 118 of 588 windows; of the windows with ECO 2's rerouted wire 8 of 21 and 11 of 27 drawn"
+V6,b1374a2,views,3,,,,,,,,"make views of EA2 and EB2: every view check passes; pins of EB2 against EA2 pass"

@@ -7,8 +7,9 @@
 # Synthesis, revision A's placement and scan netlist and the ECOs' patched
 # sources are built first. The two revisions then run side by side, each as
 # one chain: base layout, ECO 1 layout and ECO 2 layout, then the sign-off
-# runs of the chain's levels side by side, beside the own checks of each
-# level in turn. Revision B's pins are compared with revision A's once both
+# runs of the chain's chosen levels side by side, beside the own checks of
+# each chosen level in turn. SIGNOFF_STAGES chooses the levels: eco2, the
+# current release's, by default, or any of base, eco1 and eco2. Revision B's pins are compared with revision A's once both
 # chains have ended. Every step runs even when an earlier one fails, except
 # those that need a layout that did not build. An own check that fails while
 # it stands in signoff/pending is OPEN and does not fail the run. Each
@@ -19,6 +20,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 LOG_DIR=build/signoff_all
+STAGES=${SIGNOFF_STAGES:-eco2}
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 started_all=$SECONDS
@@ -106,22 +108,28 @@ chain() {
     skip "$summary" "${level}_eco2" signoff "no ECO 1 layout"
   fi
 
-  local runs=() stage name
+  local runs=() stage name chosen=()
   for stage in "${built[@]}"; do
+    [[ " $STAGES " == *" $stage "* ]] && chosen+=("$stage")
+  done
+  for stage in "${chosen[@]}"; do
     name=$level$([ "$stage" = base ] || echo "_$stage")
     step "$summary" "$name" signoff signoff run "signoff/$name.toml" "$@" &
     runs+=($!)
   done
 
-  if [ "$revision" = a ]; then
-    step "$summary" "$level" layout-check make layout-check
-  else
-    step "$summary" "$level" layout-check make revb-layout-check
+  if [[ " ${chosen[*]} " == *" base "* ]]; then
+    if [ "$revision" = a ]; then
+      step "$summary" "$level" layout-check make layout-check
+    else
+      step "$summary" "$level" layout-check make revb-layout-check
+    fi
+    for check in skew slvt power fourstate scan spares; do
+      step "$summary" "$level" "check-$check" make "${make_prefix}check-$check"
+    done
   fi
-  for check in skew slvt power fourstate scan spares; do
-    step "$summary" "$level" "check-$check" make "${make_prefix}check-$check"
-  done
-  for stage in "${built[@]:1}"; do
+  for stage in "${chosen[@]}"; do
+    [ "$stage" = base ] && continue
     local number=${stage#eco}
     for check in layout-check skew slvt power fourstate scan spares drc; do
       step "$summary" "${level}_$stage" "check-$check" make "${make_args[@]}" \
@@ -137,9 +145,13 @@ wait
 
 # Revision B's pins against revision A's, base and ECO layouts, once both
 # chains have ended
-step "$LOG_DIR/summary_b.txt" edec_revb pin-compare make pin-compare
-step "$LOG_DIR/summary_b.txt" edec_revb_eco1 pin-compare make pin-compare PIN_STAGE=eco1
-step "$LOG_DIR/summary_b.txt" edec_revb_eco2 pin-compare make pin-compare PIN_STAGE=eco2
+for stage in $STAGES; do
+  if [ "$stage" = base ]; then
+    step "$LOG_DIR/summary_b.txt" edec_revb pin-compare make pin-compare
+  else
+    step "$LOG_DIR/summary_b.txt" "edec_revb_$stage" pin-compare make pin-compare PIN_STAGE="$stage"
+  fi
+done
 
 cat "$SHARED" "$LOG_DIR/summary_a.txt" "$LOG_DIR/summary_b.txt" > "$LOG_DIR/summary.txt"
 echo
