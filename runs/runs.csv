@@ -98,3 +98,4 @@ W5,ca20b72,sign-off --only slack electrical clocks,3,,42.8,0,2.0,,,,"EA2: setup 
 EC2,ca20b72,own checks,3,,,,,,0,,"make eco-check-* ECO_NUMBER=2 on EA2 and EB2: floorplan, skew, SLVT, four states, scan, spares (12 in use as both edit records list) and the router's rule check (0 markers) pass; spare self-test 4 of 4 on EA2"
 DR2,b1374a2,sign-off --only drc,3,,,,,,0,,"default draw on EA2 (DR2B: EB2): both PASS, 135 of 672 and 118 of 588 windows; of the windows with ECO 2's rerouted wire 8 of 21 and 11 of 27 drawn"
 V6,b1374a2,views,3,,,,,,,,"make views of EA2 and EB2: every view check passes; pins of EB2 against EA2 pass"
+R10,ddf3d42,sign-off --only --record,3,78206,42.8,0,2.0,,,,"edec_eco2 on EA2 with bench, size, placement, structure, slack, power, routing, exceptions, constrained, sdc, goals and --record: 23 figures written to runs/signoff.csv (R10B: edec_revb_eco2 on EB2, 22 figures); every check that ran passed but goals, which lacked nets_rerouted from the frozen check that was not run"
