@@ -99,3 +99,6 @@ EC2,ca20b72,own checks,3,,,,,,0,,"make eco-check-* ECO_NUMBER=2 on EA2 and EB2: 
 DR2,b1374a2,sign-off --only drc,3,,,,,,0,,"default draw on EA2 (DR2B: EB2): both PASS, 135 of 672 and 118 of 588 windows; of the windows with ECO 2's rerouted wire 8 of 21 and 11 of 27 drawn"
 V6,b1374a2,views,3,,,,,,,,"make views of EA2 and EB2: every view check passes; pins of EB2 against EA2 pass"
 R10,ddf3d42,sign-off --only --record,3,78206,42.8,0,2.0,,,,"edec_eco2 on EA2 with bench, size, placement, structure, slack, power, routing, exceptions, constrained, sdc, goals and --record: 23 figures written to runs/signoff.csv (R10B: edec_revb_eco2 on EB2, 22 figures); every check that ran passed but goals, which lacked nets_rerouted from the frozen check that was not run"
+SO10,0020acd,sign-off --release,3,78206,42.8,0,2.0,,0,62734.1,"release 1.3: make signoff from a clean checkout, all six layouts built, the ECO 2 levels signed off, two chains side by side (84 minutes); edec_eco2 SIGNOFF PASS (30 passed), record check equal to runs/signoff.csv; base and ECO 1 final DEFs byte for byte SO9's; own checks pass but mixed throughput (pending); drc draw holds 8 of the 21 windows with ECO 2's wire (runs/SO10_release.rst)"
+SO10B,0020acd,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco2 SIGNOFF PASS (30 passed); own checks pass, the router's rule check 0 markers, pins against EA2 pass; drc draw holds 11 of the 27 windows with ECO 2's wire"
+DE1,0020acd,sign-off --only drc,3,,,,,,0,,"drc alone on EA2 (SO10's build), seed 3, 4 threads: PASS; with SO10's draw 16 of the 21 windows with ECO 2's wire checked (DE1B: EB2, seed 2, PASS, 17 of 27)"
