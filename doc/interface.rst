@@ -267,21 +267,32 @@ LL code <= 31, ML code <= 47, OF code <= 12
 A packet goes to the lowest-numbered lane that is enabled and free, and the
 lane number joins the order of pages. The lane is chosen in the cycle after
 the descriptor is accepted or, behind another packet, once that packet has
-been passed to its lane (five cycles after the previous choice for packets
-of a descriptor alone, two to three after a last payload beat), and only in
-a cycle in which the order holds fewer than nine pages. A lane is free
-once it has ended decoding its page, which counts for a choice in the cycle
-at whose end its flag changes. A lane holds up to two decoded pages whose
-output waits to be read out. It starts decoding its next page at once if it holds none,
-while it holds one if the two pages need at most 256 output words together
-(``ceil(L / 32) + ceil(N / 6)`` each), and otherwise once the older page
-has been read out of the lane's output buffer, after which up to four
-literal beats and eight record beats may still wait at the output. From the
-cycle after the first cycle in which no enabled lane is free,
-``s_axis_tready`` stays low between packets, and a descriptor accepted in
-that first cycle waits in the input registers for a lane. A lane enable
-that changes while a packet is being loaded applies from the next packet.
-A disabled lane still finishes and returns the page it holds.
+been passed to its lane, and only in a cycle in which the order holds
+fewer than nine pages. A packet is passed in time for the next choice:
+
+- five cycles after its own choice if it is a descriptor alone;
+- otherwise, if it breaks no descriptor or framing rule, at the later of
+  ``TB + 2 * PB + 4`` cycles after its own choice and three to six cycles
+  after its last beat is accepted: three or four after a last table beat,
+  four to six after a last payload beat;
+- otherwise, two cycles after the block takes its beat with ``tlast`` out
+  of the input registers, at the earliest the cycle after that beat is
+  accepted. Once a rule is found to be broken, the block takes the
+  packet's remaining beats one a cycle.
+
+A lane is free once it has ended decoding its page, which counts for a
+choice in the cycle at whose end its flag changes. A lane holds up to two
+decoded pages whose output waits to be read out. It starts decoding its
+next page at once if it holds none, while it holds one if the two pages
+need at most 256 output words together (``ceil(L / 32) + ceil(N / 6)``
+each), and otherwise once the older page has been read out of the lane's
+output buffer, after which up to four literal beats and eight record beats
+may still wait at the output. From the cycle after the first cycle in which
+no enabled lane is free, ``s_axis_tready`` stays low between packets, and a
+descriptor accepted in that first cycle waits in the input registers for a
+lane. A lane enable that changes while a packet is being loaded applies
+from the next packet. A disabled lane still finishes and returns the page
+it holds.
 
 The decoding of a page of ``L`` literals and ``N`` sequences with four
 Huffman streams takes ``max(L + 3N, 4N)`` cycles plus a fixed overhead of

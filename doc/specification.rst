@@ -1171,17 +1171,14 @@ stands in for them (``make eco-check-drc``), and the item stands open in
 15.1 Change
 -----------
 
-Release 1.3 mends two faults at the ports of release 1.2. A read of a held
-register in the ring cycle after the synchronised acknowledge arrives
-replied with ``not_ready`` clear and ``data`` at zero, because the
-copy-pending term ended at that edge while the copy was marked valid one
-edge later. The term is now the request alone, which falls at the edge
-that marks the copy valid (Carbondale-EDEC Interface Description, section
-8.3). A four-stream Huffman page with fewer than 6 literals was decoded,
-and its stream 3 could write beyond the page's place in the output buffer,
-because the descriptor checks lacked that rule. The rule is now one of
-them (Interface Description, section 6). Release 1.2's base layers are
-frozen in both revisions, so the change is made in metal alone.
+In release 1.3, a read of a held register replies ``not_ready`` until the
+copy is valid: the ring node's copy-pending term is the request alone,
+which falls at the edge that marks the copy valid (Carbondale-EDEC
+Interface Description, section 8.3). The rule ``L >= 6`` for a four-stream
+Huffman page is one of the descriptor checks, so such a page with fewer
+literals ends in error (Interface Description, section 6). Release 1.2's
+base layers are frozen in both revisions, so the change is made in metal
+alone.
 
 15.2 Method
 -----------
