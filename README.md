@@ -198,6 +198,18 @@ their views (run V6), which are release 1.3's. Run SO10, one `make signoff` from
 of the ECO is [runs/E2_eco2.rst](runs/E2_eco2.rst), and that of the
 release run [runs/SO10_release.rst](runs/SO10_release.rst).
 
+Documents after release 1.3 (commit 7cb5728; no RTL, bench or layout
+changed, so release 1.3's figures stand): the Interface Description,
+section 7, gives the cycle in which the lane is chosen behind another
+packet as the distributor's sequencer makes it (five cycles after a
+descriptor alone's choice; for other packets that break no rule, the later
+of `TB + 2 * PB + 4` cycles after their choice and three to six after their
+last beat; two cycles after the beat with `tlast` leaves the input
+registers for a packet that breaks a rule), and the Specification, section
+15.1, states what release 1.3 does. These cycles were derived by reading
+the sequencer's states in the RTL; no bench test checks them, and no
+simulation was run for this change.
+
 Open for releases 1.2 and 1.3, with its row in
 [signoff/pending](signoff/pending) (`eco_drc_windows`, a tool item): the
 DRC windows that hold the ECOs' rerouted wire. The sign-off command's drc check runs the deck on a draw of
