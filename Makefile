@@ -27,11 +27,12 @@ SYNTH_DIR    = build/edec/synth
 SYNTH_SDC    = constraints/edec_func.sdc
 EQUIV_DIR    = build/edec/equiv
 
-.PHONY: FORCE help model-test cases-check sim synth equiv early bench-signoff signoff ci clean
+.PHONY: FORCE help model-test cases-check sim choice-check choice-check-selftest synth equiv early bench-signoff signoff ci clean
 
 help:
 	@echo "make ci            checks of every landing (model, bench, synthesis, placement)"
 	@echo "make sim RUN=name  one bench run in the simulator"
+	@echo "make choice-check  cycle of the lane choice against the Interface Description (and -selftest)"
 	@echo "make synth         netlist in $(SYNTH_DIR)"
 	@echo "make place         layout through global placement"
 	@echo "make equiv         placed netlist against the RTL"
@@ -63,6 +64,28 @@ RUN ?= basic
 sim:
 	$(call simulate,edec_tb,$(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  $(if $(filter mixed,$(RUN)),tb/edec_lane_account.sv),+test=$(RUN))
+
+# The cycle of the lane choice behind another packet, on the distributor of
+# the current release (ECO 2's sources), against the Interface Description,
+# section 7; the self-test checks the earlier, wrong statement and passes
+# only if that check fails on it.
+CHOICE_SOURCE = build/eco2/src
+CHOICE_FILES  = tb/models/ICGx2_ASAP7_75t_L.sv $(CHOICE_SOURCE)/rtl/edec_clock_gate.sv \
+                $(CHOICE_SOURCE)/rtl/edec_distributor.sv tests/edec_choice_tb.sv
+CHOICE_LOG    = build/choice/selftest.log
+
+choice-check:
+	$(MAKE) --no-print-directory eco-source ECO_NUMBER=2
+	$(call simulate,edec_choice_tb,$(CHOICE_FILES),)
+
+choice-check-selftest:
+	$(MAKE) --no-print-directory eco-source ECO_NUMBER=2
+	@mkdir -p $(dir $(CHOICE_LOG))
+	@if $(call simulate,edec_choice_tb,$(CHOICE_FILES),+statement=old) > $(CHOICE_LOG) 2>&1; then \
+	  echo "self-test FAILED: the old statement passed ($(CHOICE_LOG))"; exit 1; fi
+	@grep -E ' [1-9][0-9]* misses of the old statement' $(CHOICE_LOG) || \
+	  { echo "self-test FAILED: the run did not end in misses of the old statement ($(CHOICE_LOG))"; exit 1; }
+	@echo "self-test passed: the check fails on the old statement"
 
 # ============================================================================
 # Synthesis

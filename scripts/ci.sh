@@ -41,6 +41,8 @@ step "sign-off function"  make bench-signoff
 # ECOs: the patched RTL and bench
 step "ECO 1 bench"        make eco-bench-signoff
 step "ECO 2 bench"        make eco-bench-signoff ECO_NUMBER=2
+step "lane choice"        make choice-check
+step "choice self-test"   make choice-check-selftest
 
 # Synthesis through global placement
 step "synthesis"          make synth
