@@ -91,6 +91,12 @@ Testbench                              Fifteen faults planted in a behavioural
                                        reset, corrupted data, coupled streams,
                                        a hop count not decremented and more);
                                        each caught by its run
+Lane choice behind another packet      Its self-test (make target
+(``tests/edec_choice_tb.sv``)          ``choice-check-selftest``, in CI)
+                                       checks the earlier statement of the
+                                       Interface Description, section 7 (two
+                                       to three cycles after a last payload
+                                       beat); 371 misses and exit 1 (run LC1)
 =====================================  =========================================
 
 Hand-off Views

@@ -102,3 +102,4 @@ R10,ddf3d42,sign-off --only --record,3,78206,42.8,0,2.0,,,,"edec_eco2 on EA2 wit
 SO10,0020acd,sign-off --release,3,78206,42.8,0,2.0,,0,62734.1,"release 1.3: make signoff from a clean checkout, all six layouts built, the ECO 2 levels signed off, two chains side by side (84 minutes); edec_eco2 SIGNOFF PASS (30 passed), record check equal to runs/signoff.csv; base and ECO 1 final DEFs byte for byte SO9's; own checks pass but mixed throughput (pending); drc draw holds 8 of the 21 windows with ECO 2's wire (runs/SO10_release.rst)"
 SO10B,0020acd,sign-off --release,3,80041,52.2,0,9.2,,0,55632.1,"same run: edec_revb_eco2 SIGNOFF PASS (30 passed); own checks pass, the router's rule check 0 markers, pins against EA2 pass; drc draw holds 11 of the 27 windows with ECO 2's wire"
 DE1,0020acd,sign-off --only drc,3,,,,,,0,,"drc alone on EA2 (SO10's build), seed 3, 4 threads: PASS; with SO10's draw 16 of the 21 windows with ECO 2's wire checked (DE1B: EB2, seed 2, PASS, 17 of 27)"
+LC1,2175a44,bench choice-check,3,,,,,,,,"make choice-check and choice-check-selftest, seed 1, on ECO 2's distributor: 4,000 random packets, 0 misses of the Interface Description, section 7 over 3,999 choices (4 to 6 cycles after a last payload beat and 3 or 4 after a last table beat where the arrival set the cycle); the earlier statement (two to three after a last payload beat) gives 371 misses and exit 1"

@@ -198,8 +198,8 @@ their views (run V6), which are release 1.3's. Run SO10, one `make signoff` from
 of the ECO is [runs/E2_eco2.rst](runs/E2_eco2.rst), and that of the
 release run [runs/SO10_release.rst](runs/SO10_release.rst).
 
-Documents after release 1.3 (commit 7cb5728; no RTL, bench or layout
-changed, so release 1.3's figures stand): the Interface Description,
+Documents after release 1.3 (commit 7cb5728; no RTL or layout changed,
+so release 1.3's figures stand): the Interface Description,
 section 7, gives the cycle in which the lane is chosen behind another
 packet as the distributor's sequencer makes it (five cycles after a
 descriptor alone's choice; for other packets that break no rule, the later
@@ -207,8 +207,13 @@ of `TB + 2 * PB + 4` cycles after their choice and three to six after their
 last beat; two cycles after the beat with `tlast` leaves the input
 registers for a packet that breaks a rule), and the Specification, section
 15.1, states what release 1.3 does. These cycles were derived by reading
-the sequencer's states in the RTL; no bench test checks them, and no
-simulation was run for this change.
+the sequencer's states in the RTL and are checked by a bench of the
+distributor alone (`make choice-check`, in CI since commit 2175a44): with
+seed 1, 4,000 random packets, among them packets that break a descriptor
+or framing rule and streams with and without gaps, give no miss (run LC1),
+and its self-test fails on the earlier statement (371 misses). The bench
+holds lanes free and the order open, so it checks the pass of the packet
+ahead and not the choice's wait for a free lane.
 
 Open for releases 1.2 and 1.3, with its row in
 [signoff/pending](signoff/pending) (`eco_drc_windows`, a tool item): the
@@ -289,8 +294,9 @@ the bench with coverage and mutants through the sign-off command,
 synthesis, placement of both revisions, the floorplan check and its
 self-test, the spare cell check of both placed revisions and its
 self-test, the pin comparison of the two revisions and its self-test,
-equivalence of the placed netlist, the early sign-off checks, and the
-benches of the ECO 1 and ECO 2 patches through the sign-off command.
+equivalence of the placed netlist, the early sign-off checks, the
+benches of the ECO 1 and ECO 2 patches through the sign-off command, and
+the lane choice bench (`make choice-check`) and its self-test.
 `.ci/run` installs what it needs and calls `make ci`. `make signoff`
 builds both revisions to GDS with their ECO 1 and ECO 2 layouts, runs the
 whole sign-off command and every own check on the current release's
@@ -324,7 +330,7 @@ OpenROAD-flow-scripts runs the layout, and build/ holds every result.
 | rtl/ | SystemVerilog of the block, one module a file |
 | tb/ | Testbench, the lane cycle account, and simulation models of the SRAMs and the clock gate |
 | model/ | Reference model, page parser, own encoder and case generator |
-| tests/ | Generated case files of the bench, scan, four-state and power benches |
+| tests/ | Generated case files of the bench, scan, four-state, power and lane choice benches |
 | constraints/ | SDC of modes func and shift and of the layout flow |
 | flow/ | Layout settings and scripts of both revisions, views and pictures |
 | tools/ | Tool-specific scripts and make includes |
